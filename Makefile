@@ -80,6 +80,8 @@ export SYNTH_LIBS SYNTH_CELL_LEFS SYNTH_DONT_USE
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/base.mk
+include flow/eco.mk
 include checks/checks.mk
 include tests/ring_pair/ring_pair.mk
 
@@ -90,14 +92,17 @@ include tests/ring_pair/ring_pair.mk
 # ------------------------------------------------------------------------------
 
 # Each step leaves its log under build/ and stops the run on a failure.
-ci: versions rtl-check model cases bench four-state ring-pair synth $(FLOW_LAST) views early check-floorplan check-scan check-targets routed equiv
+# The layout is release 1.1: the functional ECO on the release 1.0 layout,
+# which base rebuilds from the repository's history.
+ci: versions rtl-check model cases bench four-state ring-pair synth base $(FLOW_LAST) views frozen early \
+    check-floorplan check-scan check-targets routed equiv
 
 # The whole sign-off run on the routed design and its hand-off views. It takes
 # about an hour and most of the machine's memory, so it stays out of CI.
 # SIGNOFF_FLAGS=--record renews the run record.
 SIGNOFF_FLAGS ?=
 
-signoff: synth $(FLOW_GDS) views
+signoff: synth $(FLOW_GDS) views frozen
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FLOW_DEF) $(SIGNOFF_FLAGS)
 	$(MAKE) check-scan check-targets
 
@@ -238,11 +243,12 @@ check-floorplan: $(PLACED_DEF)
 	$(PNR) -log $(FLOW_DIR)/logs/check_floorplan.log checks/floorplan.tcl
 
 # Wiring and slack of the routed design in every mode and corner, with freshly
-# extracted parasitics, and the committed views against those just built.
-# Fails on an open, a short, a router rule violation, negative slack that the
-# pending list does not name, or a view that differs from its rebuild.
-routed: $(FLOW_DEF) views
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack,rebuilt -D layout=$(FLOW_DEF) --out $(BUILD)/signoff/routed
+# extracted parasitics, the committed views and frozen table against those just
+# built, and the layout against the release 1.0 start. Fails on an open, a
+# short, a router rule violation, negative slack that the pending list does not
+# name, a view that differs from its rebuild, or a start cell that moved.
+routed: $(FLOW_DEF) views frozen
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack,rebuilt,frozen -D layout=$(FLOW_DEF) --out $(BUILD)/signoff/routed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(BUILD)/signoff

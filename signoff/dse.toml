@@ -3,7 +3,8 @@
 # Sign-off configuration of the estimator block
 # ------------------------------------------------------------------------------
 
-include = "signoff/dse.limits.toml"
+# The frozen table of the release 1.1 ECO is generated (make frozen-update).
+include = ["signoff/dse.limits.toml", "signoff/dse_frozen.toml"]
 design  = "design.json"
 
 # The layout under judgement. CI also points it at the placed design
@@ -11,6 +12,8 @@ design  = "design.json"
 [vars]
 layout = "build/flow/6_final.def"
 
+# files.synth is the synthesized release 1.1 netlist, which the ECO copied its
+# cones from.
 [files]
 synth = "build/synth/dse.v"
 def   = "$layout"
@@ -146,3 +149,7 @@ built     = "build/flow/views/dse_func.sdc"
 [[rebuilt]]
 committed = "views/dse_shift.sdc"
 built     = "build/flow/views/dse_shift.sdc"
+
+[[rebuilt]]
+committed = "signoff/dse_frozen.toml"
+built     = "build/flow/eco/dse_frozen.toml"

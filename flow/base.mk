@@ -17,12 +17,13 @@ BASE_GDS      := $(BASE_FLOW_DIR)/6_final.gds
 
 # Checksum of the routed DEF of the release 1.0 release run
 BASE_DEF_SUM  := flow/base_def.sha256
+BASE_CHECKED  := $(BASE_DIR)/layout.checked
 
 export BASE_ODB BASE_DEF BASE_NETLIST
 
 .PHONY: base
 
-base: $(BASE_DEF) $(BASE_GDS)
+base: $(BASE_CHECKED) $(BASE_GDS)
 
 # The sources are taken out of the history by content, so a stamp from
 # another commit or an interrupted extraction starts the copy again.
@@ -47,12 +48,15 @@ endif
 BASE_MAKE = cd $(BASE_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
             $(MAKE) --no-print-directory THREADS=$(THREADS)
 
+$(BASE_ODB) $(BASE_DEF) $(BASE_NETLIST) &: $(BASE_STAMP)
+	$(BASE_MAKE) final
+
 # The rebuild must give the released layout, or the ECO would start from
 # another one.
-$(BASE_ODB) $(BASE_DEF) $(BASE_NETLIST) &: $(BASE_STAMP) $(BASE_DEF_SUM)
-	$(BASE_MAKE) final
-	@cd $(BASE_FLOW_DIR) && sha256sum --quiet -c $(CURDIR)/$(BASE_DEF_SUM) \
+$(BASE_CHECKED): $(BASE_DEF) $(BASE_DEF_SUM)
+	cd $(BASE_FLOW_DIR) && sha256sum --quiet -c $(CURDIR)/$(BASE_DEF_SUM) \
 	    || { echo "the rebuilt release 1.0 layout differs from the released one ($(BASE_DEF_SUM))"; exit 1; }
+	touch $@
 
 $(BASE_GDS): $(BASE_DEF)
 	$(BASE_MAKE) gds

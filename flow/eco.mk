@@ -38,7 +38,7 @@ $(ECO_CONES): flow/eco/cones.py $(ECO_REGISTERS) $(NETLIST)
 	@mkdir -p $(@D)
 	python3 flow/eco/cones.py $(NETLIST) $(ECO_REGISTERS) $@ $(addprefix --stop ,$(ECO_STOPS))
 
-$(ECO_INSERT_ODB): flow/eco/insert.tcl $(ECO_SCRIPTS) $(ECO_CONES) $(BASE_ODB)
+$(ECO_INSERT_ODB): flow/eco/insert.tcl $(ECO_SCRIPTS) $(ECO_CONES) $(BASE_ODB) $(BASE_CHECKED)
 	$(PNR) -log $(ECO_DIR)/1_insert.log flow/eco/insert.tcl
 
 $(ECO_STITCH_ODB): flow/eco/stitch.tcl $(ECO_SCRIPTS) $(ECO_INSERT_ODB)

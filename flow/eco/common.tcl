@@ -134,7 +134,7 @@ proc unlock_start_cells {locked} {
 }
 
 # ------------------------------------------------------------------------------
-# Placement helpers
+# Placement procedures
 # ------------------------------------------------------------------------------
 
 proc inst_center {inst} {

@@ -60,3 +60,28 @@ Before the own model was added, the same check took 32 s in the first CI run (``
 The check still takes over three times as long as before the own model, and the C++ build is most of it. A
 later run with mutants (``ci1``) took 132 s for the same check. The cause in ``ci4`` was not confirmed from its
 own logs, which end when the run was stopped.
+
+5. The Hold Run of Release 1.1
+==============================
+
+The first build of the release 1.1 testbench, in the check run ``verif_bench`` (``signoff run signoff/dse.toml
+--only lock,design,bench``), spent 234 s in Verilator's conversion and then more than 25 minutes compiling one
+C++ file of 25.7 MB, and was stopped. Verilator expands every call of a task in place, and the hold run called
+the same few tasks (send a symbol, write a register, drain the loader) about 60 times, while
+``case_between_runs`` and the hold run each added a further expanded copy of ``run_case``.
+
+Two changes took the expansion out without changing what any run drives or checks:
+
+- The hold run's repeated calls are served by one process in ``tb/dse_tb_hold.svh``: a call hands its arguments
+  over and waits in the same time step until the process has finished, so no clock edge is added or lost.
+- ``tb/dse_tb.sv`` sets each case run up in a ``case`` statement and then calls ``run_case`` in one place, in a
+  loop that also serves the second case of the shared run ``count_change`` and ``saturation``.
+
+The largest C++ file then measured 6.3 MB, against 13.1 MB for the release 1.0 testbench built with the same
+command, and the check ``make bench`` (run ``bench_11``, on the checkout of this change) read as follows.
+
+::
+
+   PASS  bench        16 of 16 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 139 s
+   PASS  mutants      2 of 2 items passed, 272 s

@@ -64,10 +64,11 @@ release        172a439   every check, --release                SIGNOFF PASS, 30 
 
 The records below concern checks rather than a layout run.
 
-======================  ==================================================  ========================
+======================  ==================================================  ============================
 Record                  Subject                                             Runs
-======================  ==================================================  ========================
+======================  ==================================================  ============================
 test_control_slew.rst   slew on the constant test-control nets              signoff_run1, run4, run6
 scan_clock_gates.rst    test enable of the inferred clock gates in shift    placement, ci4, run6
-bench_build.rst         testbench build time in CI                          ci3, ci4, tbtest
-======================  ==================================================  ========================
+bench_build.rst         testbench build time in CI                          ci3, ci4, tbtest, bench_11
+hold_run.rst            hold run: sampling edges, release 1.0 RTL, probes   bench_11, probes M1 to M5
+======================  ==================================================  ============================

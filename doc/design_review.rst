@@ -8,18 +8,24 @@ Doppler and Delay-Spread Estimator: Design Review
 The estimator selects Wiener kernels for the channel filter from a Doppler and a delay-spread measure of each
 OFDM symbol (Design Plan, section 1). Its plan was checked before design work, from the requirements and the
 plan alone, by working concrete cases through it and recomputing its budgets. Each finding below gives its
-failing case. The fixes are part of the Design Plan and the Interface Specification, and every finding is
-covered by a testbench run or a flow run. A second check after these fixes gave four more cases, S1 to S4
+failing case. The fixes are part of the Design Plan and the Interface Specification, and every finding of release
+1.0 is covered by a testbench run or a flow run. A second check after these fixes gave four more cases, S1 to S4
 (section 3).
 
 Severity is high where a case gives wrong results or loses data in normal operation, medium where it does so
 only at limits, after errors or at a change of mode, and low for a wrong figure without functional effect.
 Testbench runs are named by their plusarg. Every run compares ``est_data`` with the reference model and checks
 each kernel beat against the written kernel rows, so a run that reaches a case also checks its result.
-All twelve runs pass on the RTL at LANES = 5 and on the synthesized and routed netlists (sign-off's bench and
-gate-level checks in the whole run of commit 59fa58d). A ring with two estimators cannot be built in the
+In release 1.1 the cases count_change and saturation share one run, ``+test=count_change +then=saturation``, with
+a core reset between them, so that the hold run keeps the bench at twelve runs; a finding covered by
++test=count_change or +test=saturation is covered by that run. All twelve runs of release 1.0 passed on its RTL
+at LANES = 5 and on its synthesized and routed netlists (sign-off's bench and gate-level checks in the whole run
+of commit 59fa58d). Those of release 1.1 passed in the whole run of commit PENDING. A ring with two estimators cannot be built in the
 single-instance bench, so S2 is checked at one node by the bench and at two nodes in series by the ring-pair
 unit bench (C2, section 4). The review of the implementation gave four more cases, C1 to C4 (section 4).
+Release 1.1 adds selection hold as a functional ECO on the routed layout of release 1.0 (Design Plan, section 10).
+The review of its plan gave five cases, H1 to H5. A second review of release 1.1, which read only the Interface
+Specification and section 10 of the Design Plan, gave ten more, H6 to H15 (section 5).
 
 2. Findings
 ===========
@@ -225,7 +231,129 @@ only words rewritten since by symbols that count in h, so the stale word is over
 over all twelve runs saw no cycle with a write both pending and blocked. The catch of the loader's write-done
 mutant rests on four phase hits of the ring break run and would move with the ring timing of the bench.
 
-5. Checked and found sound
+5. Review of release 1.1
+========================
+
+Release 1.1 adds selection hold (Interface Specification, section 4.5), made as a functional ECO on the routed
+layout of release 1.0 (Design Plan, section 10). The findings of the review of its plan are listed below.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+H1    The hold bit and the valid bit sat on     high      cfg_hold sits in dse_config with      +test=hold (case B, a
+      the gated clock of the pair registers,              enable. previous_valid runs on the    restart and a core
+      which opens only in the estimate cycle.             free clock and is cleared by core     reset with hold set);
+      Case B: with hold set, a TABLE entry is             reset and by the rising edge of       probe M2
+      rewritten while the block is disabled,              enable (Design Plan, section 10.2).   (runs/hold_run.rst)
+      and the block is enabled again. The
+      valid bit outlived the disable, so the
+      first estimate kept the old pair instead
+      of taking the new entry.
+
+H2    Release 1.1 was planned in the RTL        medium    The RTL, the design description, the  +test=hold; make model
+      alone. The design description, the                  bench, the model and the documents    and make cases (case
+      bench, the model and the documents still            describe release 1.1, and the bench   hold)
+      described release 1.0, and no run set               has a hold run.
+      hold.
+
+H3    No register had a stated sampling edge.   medium    No RTL change. The Interface          +test=hold (TABLE and
+      The rule of release 1.0 let a TABLE                 Specification, section 7, gives the   threshold writes at
+      write performed at edges 6 to 9 apply               edge of each register and of hold. A  and next to their
+      from the next estimate, but the design              bench case writes a TABLE entry and   edges)
+      uses it for the estimate in flight.                 a threshold inside the sampling
+                                                          window and checks the restated rule.
+
+H4    Timing repair in the ECO could size,      medium    Start cells are locked and            the ECO's start check;
+      buffer or move release 1.0 cells.                   dont_touch, and repair works on the   sign-off frozen
+                                                          new logic only. The ECO stops if a    (routed step in CI)
+                                                          start cell has changed (Design Plan,
+                                                          section 10.3).
+
+H5    The new flops change the lengths of the   low       The stitching report gives each       make check-scan (in
+      scan chains, and the polarity of every              chain's length and output polarity,   CI); Integration
+      chain that takes an odd number of them.             and the scan table of the             Notes, section 10
+                                                          Integration Notes is reissued from
+                                                          it.
+====  ========================================  ========  ====================================  ======================
+
+The second review read only the Interface Specification and section 10 of the Design Plan, and its findings are
+listed below. H15 is covered by the specification alone.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+H6    The ECO had no equivalence check, so a    high      None in the design. The plan states   sign-off equiv and rtl
+      wrong or missing cone would reach the               the proofs: the final ECO netlist     (whole run, PENDING),
+      layout unseen.                                      against the synthesized release 1.1   make equiv in CI
+                                                          netlist and the release 1.1 RTL in
+                                                          sign-off, and the ECO netlist
+                                                          against the synthesized one in CI. A
+                                                          register missing from the ECO's
+                                                          register list fails them.
+
+H7    The cones run back to the TABLE and bin   medium    Accepted as the method, and the plan  sign-off slack
+      registers, so the copy rebuilds the                 states the size (about 290 cells      (PENDING), ECO place
+      whole selector lookup rather than a few             added and 220 removed). The loads of  report
+      tens of gates, and those registers get              the old lookup are removed, so the
+      new loads.                                          loads of the start registers change
+                                                          little. New logic is repaired, and
+                                                          start cells are not.
+
+H8    Timing repair runs only before routing,   medium    Sign-off's slack after routing        routed step in CI,
+      on placement estimates, so a new path               decides, and the routed step in CI    sign-off slack
+      can miss after routing.                             fails on negative slack. A scripted   (PENDING)
+                                                          repair of the new logic on the
+                                                          routed database follows only where a
+                                                          path misses.
+
+H9    No clock step for the new flops. The two  medium    The new flops join existing gated     sign-off clocks and
+      pair clock gates now drive eight flops              and leaf nets beside their anchor     electrical (PENDING)
+      each, and leaf nets of the free clock               registers. Clock slew and skew, and
+      gain a sink.                                        the port register skew, are judged
+                                                          by sign-off.
+
+H10   The new cells need free sites, which      medium    Fill is removed first and placed      sign-off frozen check,
+      fill occupies, and the removed cone                 again after routing. The removed      the ECO's start check
+      cells conflict with the check that every            cone cells are in the ECO's list of
+      start cell stays in place.                          removed cells, which the start check
+                                                          reads, and in the except list of the
+                                                          frozen table.
+
+H11   The rebuilt release 1.0 database, from    medium    The rebuilt routed DEF must match     make base (in CI)
+      which the ECO starts, was not checked               the SHA-256 checksum of the release
+      against the signed-off one.                         run's DEF, which is committed with
+                                                          the flow, or the build stops.
+
+H12   A new flop at the tail of a chain would   low       No flop goes to the end of a chain.   make check-scan
+      change scan_out in functional mode.                 The scan table of the Integration     (traces and shifts
+      Chain lengths and output polarities                 Notes is reissued from the stitching  every chain of the
+      change.                                             report. Scan capture patterns are     final database, in CI)
+                                                          not a deliverable of the block and
+                                                          stay unchecked, as the Integration
+                                                          Notes, section 11.3, list.
+
+H13   A forced estimate meets an update in      low       No RTL change. The Interface          specification only: no
+      progress, and its S equals the pending              Specification, section 5.3, states    run builds the case
+      pair. The specification left open                   that the flag is set, as the loader
+      whether the overrun flag is set.                    of release 1.0 does for every
+                                                          request that meets a busy loader
+                                                          with a pair pending.
+
+H14   "Writing the value that enable already    low       Reworded in the Interface             +test=hold (hold-only
+      has does nothing" no longer holds,                  Specification, section 8.1. Such a    CONTROL writes with
+      because CONTROL also carries hold.                  write does nothing to enable, so it   enable set, under the
+                                                          sets no force flag and keeps the      exact update count)
+                                                          previous estimate, and hold takes
+                                                          the written value.
+
+H15   The overrun flag in test mode was not     low       The test-mode paragraph of the        specification only (no
+      specified, although it follows from the             Interface Specification, section 2,   test)
+      selected pair, which has no defined                 adds the overrun flag and the number
+      value there.                                        of updates to what has no defined
+                                                          value.
+====  ========================================  ========  ====================================  ======================
+
+6. Checked and found sound
 ==========================
 
 The first check recomputed the following and found them sound: the stage budget at SS, clock-gate enables
@@ -234,3 +362,11 @@ latency, the cycle count per symbol at four lanes, the accumulator width, the la
 lanes, the history bank load and row mapping, the kernel rows, the width of ``est_data``, the macro area
 against the core, and the SRAM power. Static IR drop was not computed, because the plan had not yet fixed
 strap widths and pitches. It is covered by the sign-off IR drop run.
+
+The second review of release 1.1 worked the following through and found them sound: the examples of the Interface
+Specification, section 4.5, the rule's sequences, hold set or cleared between estimates, the reading of hold at
+edge 9, TABLE writes at edges 9 and 10 with hold set, the valid bit on the free clock, the absence of an estimate
+at the rising edge of enable, a discarded estimate that loads previous_entry without effect, core reset, the
+loader's cases with held pairs, the force flag that sends a held pair again, provisional estimates and changes of
+N, the 26-cycle bound, the ten flops, the balance of the chains, the parity of chain polarities, and the data
+multiplexer in place of a second clock gate.

@@ -11,8 +11,9 @@ which lie beside its south edge, and it is programmed at boot over a register ri
 It is a flat ASAP7 block with eleven SRAM macros inside. Its ports and registers are specified in the Interface
 Specification, and its implementation in the Design Plan.
 
-Figures that depend on the layout are read from the hand-off views and reports of one routed run, which is
-named where the figures are given.
+Figures that depend on the layout are read from the hand-off views and reports of the release 1.1 layout,
+the functional ECO on the routed layout of release 1.0. The views are built from it by ``make views`` and are
+committed with the design.
 
 2. Outline and placement
 ========================
@@ -58,8 +59,7 @@ The pins run in the order below, south pins from west to east and west pins from
 a rectangle of 0.024 um across the edge and 0.084 um into the block, on M5 on the south edge and on M4 on the
 west edge, and lies on a track of its layer. Neighbouring pins are 1.056 or 1.104 um apart on the south edge
 and 1.008 or 1.056 um apart on the west edge. The positions are pin centres read from the abstract of the
-routed run of commit 93667db. They follow from the pin order and the outline, so they stay fixed with the
-outline.
+release 1.1 layout. They follow from the pin order and the outline, so they stay fixed with the outline.
 
 =====  ==============================================  ====================
 Edge   Pins, in order                                  Position (um)
@@ -135,24 +135,24 @@ clock the port registers of the channel estimator and of the channel filter at t
 reaches the estimator's pin plus that mean arrival. Any offset from it is taken from the neighbour's budget
 for setup, or from its hold margin.
 
-The insertion delays are given below, from the timing models and the model sessions of the views of the
-routed run of commit 93667db, for a rising edge with an ideal transition at the pin.
+The insertion delays are given below, from the timing models of the release 1.1 layout and the sessions that
+wrote them, for a rising edge with an ideal transition at the pin.
 
 ==========  ======  =========================  ============================  ==========================
 Clock       Corner  Least tree path (ps)       Greatest tree path (ps)       Mean register arrival (ps)
 ==========  ======  =========================  ============================  ==========================
 clk         SS      134.9 (an estimate)        287.0                         271.4
 clk         FF      87.7 (an estimate)         181.4                         170.4
-ring_clk    SS      259.2                      273.8                         267.4
+ring_clk    SS      259.2                      273.9                         267.4
 ring_clk    FF      155.1                      171.4                         165.5
 ==========  ======  =========================  ============================  ==========================
 
 The models give the insertion delay as their least and greatest clock tree paths. The least path of ``clk``
-ends at the clock pin of a history SRAM (bank 5 in that run), which the tree clocks ahead of the registers for
-the macro's hold time, and it rests on the SRAM's typical-only model. A chip tree that balances the estimator
-to either of these paths misplaces the neighbours' registers, by up to 136 ps at SS, so it must be balanced to
-the mean register arrival instead. Note that the mean arrival moves by 101 ps between SS and FF, so a chip tree
-whose delay scales otherwise between the corners takes the difference from the port budgets.
+ends at the clock pin of a history SRAM (bank 5 in that layout), which the tree clocks ahead of the registers
+for the macro's hold time, and it rests on the SRAM's typical-only model. A chip tree that balances the
+estimator to either of these paths misplaces the neighbours' registers, by up to 137 ps at SS, so it must be
+balanced to the mean register arrival instead. Note that the mean arrival moves by 101 ps between SS and FF, so
+a chip tree whose delay scales otherwise between the corners takes the difference from the port budgets.
 
 In scan shift both clocks come from one tester source and are timed together. The block delays its
 ``ring_clk`` tree to the mean arrival of its ``clk`` tree at SS, so the chip must bring ``clk`` and
@@ -231,7 +231,7 @@ The ring ports are budgeted with 4 ns outside the block on each side, which leav
 direct link from one node's ``ring_out`` to the next node's ``ring_in`` is not closed by these budgets alone,
 so it is timed at the top level with the blocks' timing models, in which these paths are a flop and its
 buffering to the pin. Setup is met with a wide margin at 10 ns. Hold sets a limit on the skew of ``ring_clk``
-between the two estimators. In the FF model of the routed run of commit 93667db the earliest ``ring_out``
+between the two estimators. In the FF model of the release 1.1 layout the earliest ``ring_out``
 clock-to-output is 209.1 ps and the longest ``ring_in`` hold time 141.4 ps (ideal transitions, 4 fF). With
 the early derate of 0.95 and the hold uncertainty of 8 ps, the link holds while ``ring_clk`` reaches the
 second estimator no more than 49 ps after the first, before any wire delay.
@@ -276,7 +276,7 @@ flop through a gate with ``rst_n`` (section 6), which gives the models one arc f
 ``rst_n`` to ``pilot_ready``. Its delay is 197.2 to 212.3 ps at SS and 102.2 to 111.6 ps at FF, with an ideal
 transition at ``rst_n`` and 4 fF of load. The models carry that delay but not its bound, which stands in the
 block's own constraints. The input checks are given below as the largest of each group's bits. They are read
-from the models of the routed run of commit 93667db with ideal transitions.
+from the models of the release 1.1 layout with ideal transitions.
 
 ===============================  ==========  ===========  ===========  ===========  ===========
 Inputs                           Clock       Setup SS     Hold SS      Setup FF     Hold FF
@@ -284,7 +284,7 @@ Inputs                           Clock       Setup SS     Hold SS      Setup FF 
 pilot_valid, pilot_first,        clk         -103.5 ps    212.7 ps     -83.7 ps     144.5 ps
 pilot_data
 
-kern_ready                       clk         -21.6 ps     207.2 ps     -21.2 ps     136.5 ps
+kern_ready                       clk         -21.7 ps     207.3 ps     -21.3 ps     136.6 ps
 
 scan_in[14:0]                    clk         -100.9 ps    214.3 ps     -74.2 ps     143.0 ps
 
@@ -306,8 +306,8 @@ block's clock tree.
 Outputs                          Clock       SS (ps)              FF (ps)
 ===============================  ==========  ===================  ===================
 pilot_ready                      clk         456.8 to 508.5       264.9 to 289.6
-est_valid, est_data              clk         366.2 to 523.3       220.8 to 299.8
-kern_valid, kern_first,          clk         384.9 to 504.7       228.3 to 293.6
+est_valid, est_data              clk         366.2 to 523.3       220.8 to 301.2
+kern_valid, kern_first,          clk         385.0 to 504.8       228.3 to 293.7
 kern_last, kern_data
 scan_out                         clk         370.5 to 514.7       222.6 to 297.9
 ring_out_valid, ring_out_first,  ring_clk    363.1 to 402.1       209.1 to 226.7
@@ -318,13 +318,13 @@ ring_out_data
 a setup (recovery) time only, because removal is left to their synchronizers. ``kern_ready`` passes logic
 before its flops (Interface Specification, section 5.1), which gives it the largest setup time on ``clk``.
 The ``clk`` pin carries a minimum period of 670.0 ps at SS and 389.6 ps at FF, the period at which the
-block's worst internal path would just meet. In that run the worst path lay in the metric unit and passed no
-SRAM, and the worst path into or out of an SRAM had 113 ps of slack at SS, but the periods rest on the SRAMs'
-typical-only model and are estimates.
+block's worst internal path would just meet. In the release 1.1 layout the worst path lies in the metric unit
+and passes no SRAM, and the worst path into or out of an SRAM has 113 ps of slack at SS, but the periods rest
+on the SRAMs' typical-only model and are estimates.
 
 Hold inside the block does not show in the models. Its worst slack at FF is small (3.5 ps in the timing of the
-views of the routed run of commit 93667db), so a flat timing run of the chip should judge these paths with the
-block's netlist and parasitics and keep the hold uncertainty of 8 ps.
+views of the release 1.1 layout), so a flat timing run of the chip should judge these paths with the block's
+netlist and parasitics and keep the hold uncertainty of 8 ps.
 
 9. Update bound
 ===============
@@ -344,22 +344,26 @@ The block has sixteen scan chains, and chain i runs from ``scan_in[i]`` to ``sca
 ``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled, and ``scan_en`` selects the scan
 input of every flop and holds every clock gate open. In operation both are held low.
 
-The chains are listed below, from the scan stitching report and the final netlist of the routed run of commit
-93667db. The kit's scan flop has an inverted output only, so a chain may deliver the complement of the bits
-shifted in.
+Release 1.1 adds ten scan flops, which the ECO stitches between neighbouring ``clk`` flops of the chains
+nearest to them, never at a chain's end, so every scan output keeps its last flop. The chains are listed below,
+from the ECO's stitching report (``build/flow/eco/scan_chains.rpt``) of the release 1.1 layout, which the scan
+shift check traces again in the final netlist. The kit's scan flop has an inverted output only, so a chain may
+deliver the complement of the bits shifted in.
 
 =======  ===========================  ======  ========  =============  ==========================================
 Chains   Ports                        Flops   Latches   Output         Clocks
 =======  ===========================  ======  ========  =============  ==========================================
 0 to 7   scan_in[i] to scan_out[i]    737     0         inverted       clk
-8 to 14  scan_in[i] to scan_out[i]    736     0         as shifted in  clk
-15       scan_in[15] to scan_out[15]  736     1         as shifted in  ring_clk for the first 191 flops, then clk
+8 to 13  scan_in[i] to scan_out[i]    736     0         as shifted in  clk
+14       scan_in[14] to scan_out[14]  745     0         inverted       clk
+15       scan_in[15] to scan_out[15]  737     1         inverted       ring_clk for the first 191 flops, then clk
 =======  ===========================  ======  ========  =============  ==========================================
 
-A full load takes 737 shift cycles. In chain 15 the lockup latch passes the last ``ring_clk`` bit to the
-first ``clk`` flop. The scan shift simulation was not run on the netlist of that run. On the routed run of
-commit f0c37af, whose chains have the same lengths, polarities and ``ring_clk`` flops, it flushed every chain
-through the netlist of the routed design without an error.
+A full load takes 745 shift cycles. Chain 14 holds nine of the new flops and chain 15 one, so the outputs of
+both changed polarity against release 1.0 (736 flops each, as shifted in). In chain 15 the lockup latch passes
+the last ``ring_clk`` bit to the first ``clk`` flop. The scan shift simulation of ``make check-scan`` traced these
+lengths and polarities in the final netlist of the release 1.1 layout and flushed every chain through it
+without an error.
 
 11. Hand-off views
 ==================

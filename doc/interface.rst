@@ -61,8 +61,8 @@ With ``test_mode`` high and ``scan_en`` low the logic runs as in operation, exce
 is in reset at every edge at which ``rst_n`` is low and leaves it when ``rst_n`` rises, so a reset can cover a
 single edge, and it clears the flags like any core reset. The SRAMs are neither read nor written. A kernel write
 is acknowledged and sets the force flag, but is not stored, and the SRAM contents are kept. History time lags,
-everything derived from them (the Doppler bin, the selected pair and the saturation flag) and kernel beats have
-no defined value.
+everything derived from them (the Doppler bin, the selected pair, the saturation flag, the overrun flag and the
+number of updates) and kernel beats have no defined value.
 
 3. Pilot stream
 ===============
@@ -197,8 +197,9 @@ The metric then works as follows.
 #. delay_bin is the number of frequency lags below their thresholds.
 #. If h = 4, doppler_bin is the number of time lags below their thresholds. Otherwise doppler_bin is
    DEFAULT_DOPPLER and the estimate is provisional.
-#. The table entry is TABLE[9 * doppler_bin + delay_bin], with time_kernel in its bits 3:0 and freq_kernel in
-   its bits 7:4.
+#. The table entry E is TABLE[9 * doppler_bin + delay_bin], a time kernel in its bits 3:0 and a frequency
+   kernel in its bits 7:4. The selected pair S, which ``est_data`` reports as time_kernel and freq_kernel,
+   follows from E as section 4.5 gives.
 
 4.4 History count
 -----------------
@@ -225,6 +226,44 @@ PILOT_COUNT written           none
 ============================  ==============================================================================
 
 Because h restarts with every change of N, every symbol in the history that a symbol reads has the same N.
+
+4.5 Selection hold
+------------------
+
+When the bins sit near a threshold, the table entries of consecutive estimates can alternate between two
+pairs, and every change of the selected pair starts a 48-beat update. With CONTROL.hold set, the selected pair
+follows a new entry only after two consecutive estimates have given it.
+
+Each estimate has a table entry E (section 4.3) and a selected pair S. With hold clear, S is E. With hold set,
+S is E if there is no previous estimate or if E equals the entry of the previous estimate, and otherwise S is
+the S of the previous estimate. CONTROL.hold is read at edge 9 of the estimate (section 7).
+
+The previous estimate is the last estimate given since the later of the last core reset and the last rising
+edge of CONTROL.enable. Its entry and its S are kept whether hold was set for it or not. When hold is set
+between two estimates, the next entry is therefore compared with that of the last estimate made with hold
+clear. A core reset and a rising edge of enable clear the previous estimate (section 8), and the first
+estimate after either takes S = E.
+
+``est_data`` reports the estimate's own doppler_bin and delay_bin, and S in time_kernel and freq_kernel. With
+hold set these two fields can therefore differ from the TABLE entry of the reported bins. The loader receives
+S and handles it as section 5.3 gives, the force flag included.
+
+With hold clear, every port in functional mode behaves cycle for cycle as in release 1.0 of the block. With
+hold set, ``est_valid`` and the first kernel beat keep the edges of sections 4.1 and 5.4, and the update bound
+of the Integration Notes, section 9, holds.
+
+The examples below start after a rising edge of enable, so estimate 1 has no previous estimate and is forced.
+A and B are two different table entries, and ``kern_ready`` stays high, so every requested update is sent.
+
+=======  =====  ===========================  ===========================  ========
+Example  hold   E of estimates 1 to 4        S of estimates 1 to 4        Updates
+=======  =====  ===========================  ===========================  ========
+1        0      A, B, A, B                   A, B, A, B                   4
+
+2        1      A, B, A, B                   A, A, A, A                   1
+
+3        1      A, B, B                      A, A, B                      2
+=======  =====  ===========================  ===========================  ========
 
 5. Kernel bus
 =============
@@ -279,9 +318,10 @@ Case   Estimate                                      Loader idle   Update in pro
        pending                                                     set
 =====  ============================================  ============  ==============================================
 
-Cases 4 and 5 can only occur while an update runs. A forced S that replaces a pending pair also sets the
-overrun flag. A replaced or cancelled pair is never sent. When an update ends, the pending pair, if any,
-starts. No update starts while the block is disabled.
+Cases 4 and 5 can only occur while an update runs. A forced S that meets an update in progress with a pair pending
+replaces the pending pair and sets the overrun flag. This holds also where S equals the pending pair, although no
+pair is then dropped, and where S equals the pair in progress. A replaced or cancelled pair is never sent. When an
+update ends, the pending pair, if any, starts. No update starts while the block is disabled.
 
 5.4 Timing
 ----------
@@ -384,7 +424,11 @@ ignored on write. A write to any other address is accepted and has no effect.
 ============  ================  =====  ====================  ========================================================
 Address       Register          Bits   Reset                 Function
 ============  ================  =====  ====================  ========================================================
-0x0000        CONTROL           0      0                     enable, a rising edge sets the force flag
+0x0000        CONTROL           0      0                     enable, a rising edge sets the force flag and clears the
+                                                             previous estimate
+
+0x0000        CONTROL           1      0                     hold, keeps the selected pair until a new table entry is
+                                                             seen twice in a row (section 4.5)
 
 0x0001        PILOT_COUNT       10:0   1024                  N, stored as clamp(value & 0x7FE, 4 * LANES, 1024)
 
@@ -403,9 +447,33 @@ Address       Register          Bits   Reset                 Function
 Every threshold is 2^32 after reset. The reset table maps the bins (d, g) to time kernel d and frequency
 kernel g. Division rounds down throughout this specification.
 
-A threshold, table or DEFAULT_DOPPLER write takes effect at the next compare that starts after it. A
-PILOT_COUNT write takes effect at the next accepted ``pilot_first``. A CONTROL write acts as section 8.1
-describes. The outcome where a write meets other activity is given in section 9.
+A register write is performed at the ``clk`` edge at which the register takes the new value, which it then
+holds from the cycle after that edge. The write path is the same for every register of the map, and the edge
+comes some cycles after the last flit of the packet (section 6.5).
+
+The registers below are read once for each estimate, at one edge in the numbering of section 4.1. Read at
+edge k means that the value held in the cycle after edge k is used. An estimate therefore uses a write
+performed at or before the edge of its register, and a write performed later applies from the next estimate
+on. At the ports, edge k lies 11 - k edges before the edge after which ``est_valid`` is high.
+
+================================  ===========  ======  ==================================================
+Register                          Index        Edge    Used for
+================================  ===========  ======  ==================================================
+THRESHOLD_LO k, THRESHOLD_HI k    k = 0 to 3   5       time lags 1 to 4
+THRESHOLD_LO k, THRESHOLD_HI k    k = 4 to 7   6       frequency lags 1 to 4
+THRESHOLD_LO k, THRESHOLD_HI k    k = 8 to 11  7       frequency lags 5 to 8
+DEFAULT_DOPPLER                                8       doppler_bin while h < 4
+TABLE i                           i = 0 to 44  9       table entry E (section 4.3)
+CONTROL.hold                                   9       selected pair S (section 4.5)
+================================  ===========  ======  ==================================================
+
+This rule restates the sampling of the design without a change to it, and replaces the earlier rule that such
+a write applies from the next compare that starts after it, which did not hold for a TABLE write performed at
+edges 6 to 9.
+
+A PILOT_COUNT write takes effect at the next accepted ``pilot_first``. A CONTROL write sets enable and hold
+together, so a write that changes hold must carry the current value of enable. Its effect on enable is given
+in section 8.1. The outcome where a write meets other activity is given in section 9.
 
 8. Enable and resets
 ====================
@@ -413,8 +481,10 @@ describes. The outcome where a write meets other activity is given in section 9.
 8.1 Enable
 ----------
 
-Setting CONTROL.enable when it was clear sets the force flag, and the input then waits for a beat with
-``pilot_first``. Clearing it when it was set acts from the cycle after the core performs the write:
+Setting CONTROL.enable when it was clear sets the force flag and clears the previous estimate of section
+4.5, and the input then waits for a beat with ``pilot_first``. The first estimate after it therefore takes
+S = E and requests its pair. Clearing enable when it was set acts from the cycle after the core performs the
+write:
 
 * ``pilot_ready`` is low.
 * The partial symbol and everything in the window and the compute, including an estimate in the metric, are
@@ -423,8 +493,9 @@ Setting CONTROL.enable when it was clear sets the force flag, and the input then
 * A pending kernel pair is dropped without setting the overrun flag.
 * An update in progress continues through ``kern_last``.
 
-Registers, sticky flags, the sequence number and the kernel SRAMs are kept. Writing the value that enable
-already has does nothing.
+Registers, sticky flags, the sequence number and the kernel SRAMs are kept. A CONTROL write that gives enable
+the value it already has does nothing to enable. It sets no force flag and keeps the previous estimate, and hold
+takes the written value.
 
 8.2 Core reset alone
 --------------------
@@ -436,7 +507,7 @@ returns the core to its reset state:
 
 * Registers take their reset values, so the block is disabled.
 * The window and the history are empty, h is 0, the sequence number restarts at 0 and the sticky flags are
-  clear.
+  clear. There is no previous estimate (section 4.5).
 * The loader is idle, with no pending pair and the force flag clear. An update in progress is cut off without
   ``kern_last``.
 * ``pilot_ready``, ``est_valid``, ``kern_valid``, ``kern_first`` and ``kern_last`` are low.
@@ -493,7 +564,8 @@ No.   Requests                                      Outcome
 
 3     new selection while an update runs            Section 5.3: the selection becomes pending, replaces the
                                                     pending pair, or cancels it, with the overrun flag where a
-                                                    pair is dropped.
+                                                    pair is dropped and where a forced selection meets a
+                                                    pending pair.
 
 4     pilot_first on the last beat of a symbol      The symbol is abandoned and the framing flag set, and the beat
                                                     starts a new symbol.
@@ -519,8 +591,10 @@ No.   Requests                                      Outcome
 10    enable set in mid-stream                      Beats are discarded up to the next pilot_first, and the first
                                                     estimate requests its pair.
 
-11    threshold, table or DEFAULT_DOPPLER write     The write applies from the next compare that starts after it.
-      and a compare                                 For a compare that starts in the same cycle the order is free.
+11    threshold, TABLE or DEFAULT_DOPPLER write     Section 7: the estimate uses the write if it is performed at or
+      and an estimate in flight                     before the register's edge (thresholds at edges 5, 6 and 7 by
+                                                    group, DEFAULT_DOPPLER at edge 8, TABLE at edge 9), and the
+                                                    next estimate is the first to use it otherwise.
 
 12    STATUS_CLEAR and a flag event in one cycle    The flag stays set.
 
@@ -545,4 +619,23 @@ No.   Requests                                      Outcome
 
 20    kernel write sets the force flag in the       Free: exactly one of that estimate and the next one is forced.
       cycle of an estimate
+
+21    CONTROL write that changes hold, and an       CONTROL.hold is read at edge 9. The estimate uses the new value
+      estimate in flight                            if the write is performed at or before edge 9, and the next
+                                                    estimate is the first to use it if the write is performed after
+                                                    edge 9. The previous estimate's entry and S are kept in either
+                                                    case.
+
+22    kernel write with hold set                    The force flag makes the next estimate request its S also if
+                                                    S equals NEWEST (section 5.3, case 1), and S is the held pair
+                                                    where hold keeps one. Rewritten rows of the held pair thus
+                                                    reach the filter.
+
+23    hold set across a clear and a set of enable   The rising edge of enable clears the previous estimate, so the
+                                                    first estimate after it takes S = E, and the force flag makes
+                                                    it request S.
+
+24    TABLE written while the block is disabled,    The first estimate after enable takes the new entry as S where
+      hold set                                      its bins select it, because it has no previous estimate (row
+                                                    23), and requests it.
 ====  ============================================  ==============================================================

@@ -599,7 +599,8 @@ block's M9 supply pins.
 
 The figures below come from the whole sign-off run of commit 59fa58d and the runs named in the run table.
 The plan's values are marked as estimates, derived values or limits. Figures that rest on the SRAM macros'
-typical-only model are estimates even when measured.
+typical-only model are estimates even when measured. They are the figures of release 1.0. Release 1.1
+(section 10) is in progress and has no figures yet.
 
 ==============================  ============================================  ==========================
 Figure                          Plan                                          Measured
@@ -620,3 +621,98 @@ SRAM power                      26.5 mW (estimate)                            71
 Total power, workload                                                         88.8 mW, estimate
 Static IR drop                  at most 3% (limit)                            0.51%, estimate
 ==============================  ============================================  ==========================
+
+10. Release 1.1: selection hold
+===============================
+
+10.1 Function
+-------------
+
+When the bins of a symbol sit near a threshold, consecutive estimates can select two pairs in turn, and every
+change starts a 48-beat kernel update. Release 1.1 adds selection hold, CONTROL bit 1, with which the selected
+pair follows a new table entry only once two consecutive estimates have given it. The rule and its sampling
+edge are given in the Interface Specification, sections 4.5 and 7. With hold clear, the block behaves in
+functional mode cycle for cycle as release 1.0.
+
+10.2 Implementation
+-------------------
+
+``cfg_hold`` sits in ``dse_config`` beside ``cfg_enable``, and is written and reset with it. ``dse_selector``
+adds an 8-bit register ``previous_entry``, which loads the table entry of every estimate at edge 10 on the
+clock gate of the pair registers. That gate's enable stays ``bins_valid``. The hold decision compares the
+entry with ``previous_entry`` and, with hold set, a valid previous estimate and a different entry, feeds the
+pair registers their own value through a multiplexer. The compare and the multiplexer follow the table lookup
+in the selector's stage between edges 9 and 10, so ``est_valid`` and the first kernel beat keep their edges
+(section 3.4). The decision is a data multiplexer, not the enable of a second gate, because a gate's enable is
+checked at its clock pin (section 7.2) and the compare settles late in the cycle.
+
+The valid bit ``previous_valid`` runs on the free clock. It is set by every estimate and cleared by core reset
+and by ``cfg_enable_rise``. These clears come at edges at which the pair gate is closed, so on the gated clock
+the bit would outlive a disable, and after a TABLE write while disabled the first estimate would keep the old
+pair. No estimate can reach the selector in the cycle of ``cfg_enable_rise``, because clearing enable empties
+the pipeline.
+
+The function adds ten flops (``previous_entry``, ``previous_valid`` and ``cfg_hold``), an 8-bit compare and the
+multiplexers of the pair registers. In the layout the change is larger, because the ECO copies the whole lookup
+(section 10.3).
+
+10.3 ECO
+--------
+
+Release 1.1 is made as a functional ECO on the routed layout of release 1.0, whose outline, pins and remaining
+cells stay in place. The release 1.1 RTL is synthesized as before. ``make base`` rebuilds release 1.0 from its
+commit (172a439) in the repository's history. The sources of that commit are extracted into build/base and built
+by their own Makefile, and the routed DEF must match the SHA-256 checksum of the release run's DEF, which is
+committed in flow/base_def.sha256. The build stops with a message where the DEF differs, and where the
+history is missing, as in a shallow clone.
+
+The ECO steps are scripts in flow/eco and run in the order below.
+
+#. ``cones.py`` reads the registers whose next state changes from flow/eco/registers.txt (``pair_time``,
+   ``pair_freq``, ``previous_entry``, ``previous_valid`` and ``cfg_hold``) and traces their fan-in cones in the
+   synthesized netlist back to registers, macros, ports and the outputs of the reset synchronizers.
+#. ``insert.tcl`` removes the fill first. It copies the cones into the database as new cells named ``eco_*`` and
+   creates the new registers as scan flops beside anchor registers, whose clock and scan-enable nets they join.
+   ``previous_entry`` joins the two clock gates of the pair registers, and ``previous_valid`` and ``cfg_hold``
+   join the leaf nets of the free clock that serve ``pair_valid`` and ``cfg_enable``. The old data cones of
+   ``pair_time`` and ``pair_freq`` are then swept. Each cell that no longer drives a load is removed, and the
+   sweep repeats until none is left. Each new load of a buffered start net is connected to the nearest buffered
+   copy of that net.
+#. ``stitch.tcl`` inserts each new flop into a chain between the nearest pair of core-clock flops, never at a
+   chain's end. Every scan output thus keeps its last flop, and ``scan_out`` is unchanged in functional mode. The
+   chains stay within 5% of each other, and a stitching report gives the length and output polarity of each chain.
+#. ``place.tcl`` locks every start cell and sets it dont_touch. Every start net whose pins did not change is set
+   dont_touch as well. Design repair and timing repair for setup and hold then work on the new logic with
+   placement estimates, and detailed placement follows.
+#. ``route.tcl`` runs an incremental global route of the nets whose pins changed, and detailed routing.
+#. ``fill.tcl`` places the fill again. The final stage, the GDS and the views follow as for release 1.0.
+
+After placement, after routing and after fill, the ECO stops if a start cell has lost its master, its place or its
+orientation. The cells that the ECO removed are read from its list of removed cells and are not checked.
+
+The cones run back to the TABLE and bin registers, so the whole 45-entry lookup is copied. The ECO inserts 289
+cells (279 cone cells and the ten new flops), repair adds 7 more, and 219 cells of the old lookup are removed;
+sign-off's frozen check counts 296 cells added and 219 removed. The eight pair registers are kept, and ten flops are new. Because
+the loads of the old lookup are removed, the loads of the start registers change little. The pair registers and
+``previous_entry`` share the two pair clock gates of release 1.0, which then drive eight flops each. No clock tree
+step follows, and clock slew and skew, the port register skew included, are checked by sign-off.
+
+Timing repair runs on placement estimates before routing. Sign-off's slack after routing decides, and the routed
+step in CI fails on negative slack. Where a path misses, a scripted repair of the new logic on the routed database
+is added.
+
+The sixteen chains hold 736 and 737 flops, so ten more flops keep them within 5% wherever they go (747 against 736
+at worst, 1.5%). The kit's scan flop inverts, and a chain that takes an odd number of new flops changes the
+polarity of its output. The scan table of the Integration Notes, section 10, is therefore reissued from the
+stitching report.
+
+Die, core, pins, pin order and ports stay as frozen, so the abstract stays the same. The [frozen] table of
+sign-off compares the ports, pins, pin order, outline and placement of the final layout with the rebuilt release
+1.0 DEF. It is generated by ``frozen.py`` into signoff/dse_frozen.toml, with the cells of the ECO's list of
+removed cells as exceptions, and signoff/dse.toml includes it. The block thus keeps one sign-off configuration
+with the limits of release 1.0. Fill is not counted by the placement check.
+
+Sign-off's equiv check proves the final ECO netlist equal to the synthesized release 1.1 netlist, and its rtl
+check compares that netlist with the release 1.1 RTL. ``make equiv`` in CI proves the ECO netlist equal to the
+synthesized one with ``scan_en`` held low. A register missing from flow/eco/registers.txt keeps its old cone, and
+these proofs fail on it.

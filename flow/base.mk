@@ -26,12 +26,17 @@ export BASE_ODB BASE_DEF BASE_NETLIST
 base: $(BASE_CHECKED) $(BASE_GDS)
 
 # The sources are taken out of the history by content, so a stamp from
-# another commit or an interrupted extraction starts the copy again.
+# another commit or an interrupted extraction starts the copy again. A
+# shallow clone fetches the one commit from its origin.
 $(BASE_STAMP):
 	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
 	    || { echo "release 1.0 needs the repository's history: this folder is not a git checkout"; exit 1; }
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null \
-	    || { echo "release 1.0 needs the repository's history: commit $(BASE_COMMIT) is missing (a shallow clone?)"; exit 1; }
+	    || { test "$$(git rev-parse --is-shallow-repository)" = true \
+	         && echo "shallow clone: fetching release 1.0 ($(BASE_COMMIT)) from origin" \
+	         && git fetch --quiet --depth=1 origin $(BASE_COMMIT) \
+	         && git cat-file -e $(BASE_COMMIT)^{commit}; } \
+	    || { echo "release 1.0 needs the repository's history: commit $(BASE_COMMIT) is missing"; exit 1; }
 	rm -rf $(BASE_SOURCE)
 	mkdir -p $(BASE_SOURCE)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)

@@ -3,6 +3,8 @@
 # Procedures shared by the ECO steps
 # ------------------------------------------------------------------------------
 
+source flow/db_queries.tcl
+
 set eco_dir $flow_dir/eco
 if {[info exists ::env(ECO_DIR)]} {
     set eco_dir $::env(ECO_DIR)
@@ -21,16 +23,6 @@ proc write_start_state {block path} {
     close $stream
 }
 
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
 
 proc write_start_nets {block path} {
     set stream [open $path w]
@@ -44,15 +36,7 @@ proc write_start_nets {block path} {
 
 # Nets that are new or whose pins differ from the start
 proc changed_nets {block path} {
-    set start [dict create]
-    set stream [open $path]
-    foreach line [split [read $stream] \n] {
-        if {$line ne ""} {
-            set fields [split $line \t]
-            dict set start [lindex $fields 0] [lrange $fields 1 end]
-        }
-    }
-    close $stream
+    set start [read_start_state $path]
     set changed {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} {

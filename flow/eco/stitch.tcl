@@ -18,33 +18,6 @@ set block [ord::get_db_block]
 # Chains as stitched in the start
 # ------------------------------------------------------------------------------
 
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-                break
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set iterm [$driver findITerm $input]
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
-}
 
 # The scan load of a net: a flop's SI, a lockup latch, or a scan output, also
 # behind the buffers and inverter pairs that repair put in. Gives

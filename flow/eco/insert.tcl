@@ -113,10 +113,17 @@ dict for {net source} $boundary {
 set added {}
 set new_nets [dict create]
 
+# Brackets inside a flat name are escaped in the database, as the netlist
+# reader stores them. Unescaped, they read as bus bits in the netlist and the
+# parasitics that the layout writes, and the names no longer match.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc new_net {name} {
     global new_nets block
     if {![dict exists $new_nets $name]} {
-        set net [odb::dbNet_create $block "eco_$name"]
+        set net [odb::dbNet_create $block [db_name "eco_$name"]]
         if {$net eq "NULL"} {
             error "net eco_$name exists already"
         }
@@ -142,7 +149,7 @@ foreach register $registers {
         error "register $name is a $master, which has no scan twin"
     }
     set anchor [start_inst [anchor_of $name]]
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $cell]_$suffix] $name]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $cell]_$suffix] [db_name $name]]
     [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
     [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
     set output [new_net [dict get $pins QN]]
@@ -170,7 +177,7 @@ foreach cell $cells {
     if {$lib_master eq "NULL"} {
         error "no master $master"
     }
-    set inst [odb::dbInst_create $block $lib_master "eco_$name"]
+    set inst [odb::dbInst_create $block $lib_master [db_name "eco_$name"]]
     if {$inst eq "NULL"} {
         error "cell eco_$name exists already"
     }

@@ -17,11 +17,11 @@ only at limits, after errors or at a change of mode, and low for a wrong figure 
 Testbench runs are named by their plusarg. Every run compares ``est_data`` with the reference model and checks
 each kernel beat against the written kernel rows, so a run that reaches a case also checks its result.
 In release 1.1 the cases count_change and saturation share one run, ``+test=count_change +then=saturation``, with
-a core reset between them, so that the hold run keeps the bench at twelve runs; a finding covered by
-+test=count_change or +test=saturation is covered by that run. All twelve runs of release 1.0 passed on its RTL
+a core reset between them, so that the hold run keeps the bench at twelve runs. Findings that name
++test=count_change or +test=saturation are checked by that run. All twelve runs of release 1.0 passed on its RTL
 at LANES = 5 and on its synthesized and routed netlists (sign-off's bench and gate-level checks in the whole run
-of commit 59fa58d). Those of release 1.1 passed in the whole run of commit PENDING. A ring with two estimators cannot be built in the
-single-instance bench, so S2 is checked at one node by the bench and at two nodes in series by the ring-pair
+of commit 59fa58d), and those of release 1.1 passed in the whole run of commit c5c2db8. A ring with two
+estimators cannot be built in the single-instance bench, so S2 is checked at one node by the bench and at two nodes in series by the ring-pair
 unit bench (C2, section 4). The review of the implementation gave four more cases, C1 to C4 (section 4).
 Release 1.1 adds selection hold as a functional ECO on the routed layout of release 1.0 (Design Plan, section 10).
 The review of its plan gave five cases, H1 to H5. A second review of release 1.1, which read only the Interface
@@ -283,7 +283,7 @@ listed below. H15 is covered by the specification alone.
 ID    Failing case                              Severity  Fix                                   Covered by
 ====  ========================================  ========  ====================================  ======================
 H6    The ECO had no equivalence check, so a    high      None in the design. The plan states   sign-off equiv and rtl
-      wrong or missing cone would reach the               the proofs: the final ECO netlist     (whole run, PENDING),
+      wrong or missing cone would reach the               the proofs: the final ECO netlist     (whole run c5c2db8),
       layout unseen.                                      against the synthesized release 1.1   make equiv in CI
                                                           netlist and the release 1.1 RTL in
                                                           sign-off, and the ECO netlist
@@ -292,7 +292,7 @@ H6    The ECO had no equivalence check, so a    high      None in the design. Th
                                                           register list fails them.
 
 H7    The cones run back to the TABLE and bin   medium    Accepted as the method, and the plan  sign-off slack
-      registers, so the copy rebuilds the                 states the size (about 290 cells      (PENDING), ECO place
+      registers, so the copy rebuilds the                 states the size (about 290 cells      (c5c2db8), ECO place
       whole selector lookup rather than a few             added and 220 removed). The loads of  report
       tens of gates, and those registers get              the old lookup are removed, so the
       new loads.                                          loads of the start registers change
@@ -301,13 +301,13 @@ H7    The cones run back to the TABLE and bin   medium    Accepted as the method
 
 H8    Timing repair runs only before routing,   medium    Sign-off's slack after routing        routed step in CI,
       on placement estimates, so a new path               decides, and the routed step in CI    sign-off slack
-      can miss after routing.                             fails on negative slack. A scripted   (PENDING)
+      can miss after routing.                             fails on negative slack. A scripted   (c5c2db8)
                                                           repair of the new logic on the
                                                           routed database follows only where a
                                                           path misses.
 
 H9    No clock step for the new flops. The two  medium    The new flops join existing gated     sign-off clocks and
-      pair clock gates now drive eight flops              and leaf nets beside their anchor     electrical (PENDING)
+      pair clock gates now drive eight flops              and leaf nets beside their anchor     electrical (c5c2db8)
       each, and leaf nets of the free clock               registers. Clock slew and skew, and
       gain a sink.                                        the port register skew, are judged
                                                           by sign-off.

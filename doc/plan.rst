@@ -599,8 +599,9 @@ block's M9 supply pins.
 
 The figures below come from the whole sign-off run of commit 59fa58d and the runs named in the run table.
 The plan's values are marked as estimates, derived values or limits. Figures that rest on the SRAM macros'
-typical-only model are estimates even when measured. They are the figures of release 1.0. Release 1.1
-(section 10) is in progress and has no figures yet.
+typical-only model are estimates even when measured. They are the figures of release 1.0. The figures of
+release 1.1 (section 10), measured on its ECO layout, are compared with these in the run records (ECO record,
+section 3).
 
 ==============================  ============================================  ==========================
 Figure                          Plan                                          Measured
@@ -691,9 +692,10 @@ After placement, after routing and after fill, the ECO stops if a start cell has
 orientation. The cells that the ECO removed are read from its list of removed cells and are not checked.
 
 The cones run back to the TABLE and bin registers, so the whole 45-entry lookup is copied. The ECO inserts 289
-cells (279 cone cells and the ten new flops), repair adds 7 more, and 219 cells of the old lookup are removed;
-sign-off's frozen check counts 296 cells added and 219 removed. The eight pair registers are kept, and ten flops are new. Because
-the loads of the old lookup are removed, the loads of the start registers change little. The pair registers and
+cells (279 cone cells and the ten new flops), and repair adds 6 more. The 219 cells of the old lookup are
+removed, and sign-off's frozen check counts 295 cells added and 219 removed. The eight pair registers are kept,
+and ten flops are new. Because the loads of the old lookup are removed, the loads of the start registers change
+little. The pair registers and
 ``previous_entry`` share the two pair clock gates of release 1.0, which then drive eight flops each. No clock tree
 step follows, and clock slew and skew, the port register skew included, are checked by sign-off.
 

@@ -28,11 +28,13 @@ run6          2026-12-21  5       views       +14.6   0         +3.8   0        
 ci1           2026-12-21  5       GDS         +24.2   0         +4.8   0         0    11,330     signoff.rst
 c1a           2026-12-21  5       GDS         +23.2   0         +5.3   0         0    11,106     signoff.rst
 run1_59fa58d  2026-12-21  5       GDS         +27.6   0         +3.9   0         0    11,072     signoff.rst
+eco_c5c2db8   2026-12-21  5       GDS         +27.6   0         +3.9   0         0    11,081     eco.rst
 ============  ==========  ======  ==========  ======  ========  =====  ========  ===  =========  ======================
 
 Placed runs are timed with ideal clocks on a fresh global route, and their hold is not a sign-off figure.
 Runs ci1 and run1_59fa58d are clean checkouts of commits 9c6d533 and 59fa58d rebuilt by the Makefile, and
-c1a is the layout of commit 6b193fc (the first C1 fix), all three timed by sign-off. The other routed runs
+c1a is the layout of commit 6b193fc (the first C1 fix), all three timed by sign-off. Run eco_c5c2db8 is the
+release 1.1 ECO on the rebuilt release 1.0 layout, from a clean checkout of commit c5c2db8, timed by sign-off. The other routed runs
 are timed on the flow's own extraction after the ECO, and their hold is the worst of func and shift
 at SS and FF. Router DRC counts start with detailed routing. Area is standard-cell area without macros, taps
 and fill, taken from the synthesized netlist for placed runs and from the final database for routed runs.
@@ -40,9 +42,9 @@ and fill, taken from the synthesized netlist for placed runs and from the final 
 2. Sign-off Runs
 ================
 
-Sign-off was run on the routed databases listed below, some with a subset of its checks and three whole. Its timing uses
-its own extraction, so its slack differs from the table above. The whole runs are recorded in signoff.rst,
-and the release run in release.rst.
+Sign-off was run on the routed databases listed below, some with a subset of its checks and five whole. Its timing
+uses its own extraction, so its slack differs from the table above. The whole runs are recorded in signoff.rst,
+and the release run of release 1.0 in release.rst.
 
 =============  ========  ====================================  ==================================  ==========
 Run            Layout    Checks                                Result                              Wall
@@ -57,6 +59,9 @@ burn1          c1a       every layout and timing check         exceptions fail (
 burn2          93667db   timing, structure, crossings          all pass                            17 min
 whole_59fa58d  59fa58d   every check, --record                 SIGNOFF PASS, 29 pass               47 min
 release        172a439   every check, --release                SIGNOFF PASS, 30 pass               54 min
+whole_8513c42  8513c42   every check, --record                 parasitics, power and ir fail       95 min
+verif_para     c5c2db8   parasitics                            pass                                10 min
+whole_c5c2db8  c5c2db8   every check, --record                 SIGNOFF PASS, 30 pass               79 min
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -71,4 +76,5 @@ test_control_slew.rst   slew on the constant test-control nets              sign
 scan_clock_gates.rst    test enable of the inferred clock gates in shift    placement, ci4, run6
 bench_build.rst         testbench build time in CI                          ci3, ci4, tbtest, bench_11
 hold_run.rst            hold run: sampling edges, release 1.0 RTL, probes   bench_11, probes M1 to M5
+eco.rst                 functional ECO of release 1.1 on release 1.0        whole_c5c2db8
 ======================  ==================================================  ============================

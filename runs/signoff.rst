@@ -102,3 +102,69 @@ estimates. The rtl check rests 1,479 of 36,564 compare points on random cycles, 
 on 68 of the die's 338 windows. The antenna check does not apply, because the kit has no antenna rules. No
 [[fault]] is listed, and the record check only wrote the figures in this run. The crossing entry of both resets
 in scan shift is listed with a reason and not verified.
+
+6. Release 1.1
+==============
+
+6.1 Runs
+--------
+
+Release 1.1, the functional ECO of selection hold (ECO record, eco.rst), was run whole twice, each on a clean
+checkout as ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which rebuilt release 1.0 from the history, ran
+the ECO, the final stage, the GDS and the views, and then sign-off with ``-j 4``. CI ran ``.ci/run`` on a
+second clean checkout of the first commit at the same time and passed in 41 minutes.
+
+==============  ==========  ============================================  ==========
+Run             Commit      Result                                        Wall
+==============  ==========  ============================================  ==========
+whole_8513c42   8513c42     SIGNOFF FAIL: parasitics, power and ir        95 min
+whole_c5c2db8   c5c2db8     SIGNOFF PASS, 30 passed                       79 min
+==============  ==========  ============================================  ==========
+
+6.2 What failed and how it was fixed
+------------------------------------
+
+The first run failed three checks on one cause.
+
+::
+
+   FAIL  parasitics   0 of 3 items passed, 1168 s
+           fail SS: 24 of 74120 loaded nets have no or partial parasitics (unrouted or open?): _5542_, eco_u_selector._001_, eco_u_selector._002_, eco_u_selector._003_, eco_u_selector._004_ and 19 more
+   ERROR power        0 of 1 items passed, 2632 s
+           error run: the parasitics do not fit the layout (net u_selector.previous_entry\[0\]$_DFF_P_ not found); see build/signoff/dse/power/power.log
+   SIGNOFF FAIL dse (not signed off): 27 passed; failed: power, ir, parasitics; not applicable: antenna, levels, faults, record
+
+Every one of the 24 nets touched one of the eight new ``previous_entry`` flops: their outputs, data inputs,
+scan inputs, scan enables and the pair clock. The ECO had created these flops with the brackets of their names
+unescaped (``u_selector.previous_entry[0]$_DFF_P_``), while the database holds every flat name from the
+netlist with escaped brackets (``u_selector.pair_time\[0\]$_DFFE_PP_``). In the netlist and the parasitics
+written from the layout the unescaped brackets read as bus bits, so the pins of these nets did not match.
+The routing, LVS and timing checks passed, because they read the names from one source each. The ECO now
+escapes brackets in the names of its new cells and nets (commit c5c2db8). On the checkout build of that commit
+the parasitics check passed alone (run ``verif_para``), and setup moved from +27.60 to +27.64 ps at SS.
+
+All other checks of the first run passed, the hold run at gate level among them (24 of 24 gate-level runs).
+
+6.3 Verdict of the second run
+-----------------------------
+
+The run of commit c5c2db8 passed every check that applies, the frozen check among them, and renewed
+runs/signoff.csv. Its last lines and the project's own checks read as follows.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 443 s
+   PASS  parasitics   3 of 3 items passed, 1439 s
+   PASS  power        4 of 4 items passed, 2928 s
+   PASS  ir           2 of 2 items passed, 3100 s
+   PASS  gatesim      24 of 24 items passed, 3759 s
+   PASS  drc          3 of 3 items passed, 3889 s
+   PASS  mutants      2 of 2 items passed, 4102 s
+   SIGNOFF PASS dse: 30 passed; not applicable: antenna, levels, faults, record
+   SCAN PASS: 16 chains
+   pass  clk_skew_ps                   22.05      30.00
+   targets: all pass
+
+Its figures against those of release 1.0 are given in the ECO record (eco.rst, section 3). What section 5 lists
+as not judged holds for this run too. The rtl check proved 10,316 of 11,798 registers' next states and compared
+the rest in 64 random runs of 20,000 cycles.

@@ -10,7 +10,8 @@ of release 1.0 (Design Plan, section 10.3). ``make base`` rebuilt release 1.0 fr
 repository's history, and its routed DEF matched the checksum of the release run's DEF. The ECO steps in
 flow/eco then ran on that database with the synthesized release 1.1 netlist. The step reports and figures below are
 those of the whole sign-off run ``whole_c5c2db8`` on a clean checkout of commit c5c2db8 (Whole Sign-off Runs,
-section 6).
+section 6). The release run of commit 76a725a gave the same figures to the printed digits (Release Run of dse 1.1,
+section 2).
 
 2. What the ECO changed
 =======================

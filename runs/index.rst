@@ -44,7 +44,7 @@ and fill, taken from the synthesized netlist for placed runs and from the final 
 
 Sign-off was run on the routed databases listed below, some with a subset of its checks and five whole. Its timing
 uses its own extraction, so its slack differs from the table above. The whole runs are recorded in signoff.rst,
-and the release run of release 1.0 in release.rst.
+the release run of release 1.0 in release.rst, and that of release 1.1 in release_1_1.rst.
 
 =============  ========  ====================================  ==================================  ==========
 Run            Layout    Checks                                Result                              Wall
@@ -62,6 +62,7 @@ release        172a439   every check, --release                SIGNOFF PASS, 30 
 whole_8513c42  8513c42   every check, --record                 parasitics, power and ir fail       95 min
 verif_para     c5c2db8   parasitics                            pass                                10 min
 whole_c5c2db8  c5c2db8   every check, --record                 SIGNOFF PASS, 30 pass               79 min
+release_1_1    76a725a   every check, --release                SIGNOFF PASS, 31 pass               93 min
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records

@@ -16,14 +16,15 @@ made by `make readme-picture`, here from the release 1.1 layout of the whole sig
 
 ## Status
 
-Release 1.1 of the design adds selection hold, CONTROL bit 1 (Interface Specification, section 4.5), made as a
-functional ECO on the routed layout of release 1.0: the outline, pins, abstract and the placement of every
-release 1.0 cell that the change kept are unchanged, the old kernel lookup (219 cells) was removed and 295 cells
-were added (record in [runs/eco.rst](runs/eco.rst)). The whole sign-off run on a clean checkout of commit
-c5c2db8 gave SIGNOFF PASS with the frozen check passing and renewed the figures in
-[runs/signoff.csv](runs/signoff.csv) (record in [runs/signoff.rst](runs/signoff.rst), section 6). Its release
-run, on a clean checkout of the commit that records that run, is not yet recorded. No row stands in
-signoff/pending.
+Release 1.1 of the design is commit 76a725a. It adds selection hold, CONTROL bit 1 (Interface Specification,
+section 4.5), made as a functional ECO on the routed layout of release 1.0: the outline, pins, abstract and the
+placement of every release 1.0 cell that the change kept are unchanged, the old kernel lookup (219 cells) was
+removed and 295 cells were added (record in [runs/eco.rst](runs/eco.rst)). It is **signed off**: the release
+run, a whole sign-off run with the release bars on a clean checkout of that commit rebuilt by `make release`,
+gave SIGNOFF PASS with the frozen check passing (record in [runs/release_1_1.rst](runs/release_1_1.rst)). The
+whole run before it, on a clean checkout of commit c5c2db8 with the same design, gave SIGNOFF PASS as well and
+renewed the figures in [runs/signoff.csv](runs/signoff.csv) (record in [runs/signoff.rst](runs/signoff.rst),
+section 6). Commits after 76a725a change documents only. No row stands in signoff/pending.
 
 Release 1.0 is commit 172a439, signed off by its own release run ([runs/release.rst](runs/release.rst)).
 `make base` rebuilds its routed layout and GDS under build/base/source/build/flow from that commit in the
@@ -38,10 +39,10 @@ covered as the Design Review, sections 4 and 5, lists.
 ## Targets and results
 
 The table gives each target of the specification against the measured result. Figures marked S come from the
-whole sign-off run on the clean checkout of commit c5c2db8 (release 1.1), and those marked C from the project's
-own checks that `make signoff` ran after it on the same layout. Timing figures are sign-off's, with extracted
-parasitics and 5% OCV, and paths through the SRAMs rest on their typical-only timing model, so they are
-estimates.
+release run of release 1.1 on the clean checkout of commit 76a725a, and those marked C from the project's own
+checks that `make release` ran after it on the same layout. The whole run of commit c5c2db8 gave the same figures
+to the printed digits. Timing figures are sign-off's, with extracted parasitics and 5% OCV, and paths through the
+SRAMs rest on their typical-only timing model, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|

@@ -8,7 +8,9 @@
 # ------------------------------------------------------------------------------
 
 # Run as $(SYNTH) with the variables of the Makefile in the environment.
+# The ECO's RTL is built with one more exception to the clock gates.
 SYNTH              = gatesyn tools/synth.tcl
+SYNTH_HOLD         = gatesyn tools/synth_hold.tcl
 
 # RTL lint with the team's rules for hand-written SystemVerilog. Kit cells and
 # macros come from trusted files that are not judged.

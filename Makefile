@@ -18,6 +18,9 @@ BUILD          := build
 SYNTH_DIR      := $(BUILD)/synth
 FLOW_DIR       := $(BUILD)/flow
 NETLIST        := $(SYNTH_DIR)/$(DESIGN).v
+
+# The frozen design's netlist, which no sub-make for the ECO's checks remakes
+FROZEN_NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC_FUNC       := constraints/func.sdc
 SDC_SHIFT      := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -81,32 +84,54 @@ export SYNTH_LIBS SYNTH_CELL_LEFS SYNTH_DONT_USE
 include tools/tools.mk
 include flow/flow.mk
 include flow/base.mk
+include eco/eco.mk
+include eco/lockstep.mk
 include flow/eco.mk
 include checks/checks.mk
 include tests/ring_pair/ring_pair.mk
 
-.PHONY: ci signoff release rtl-check model cases bench four-state synth equiv early routed check-floorplan versions clean
+.PHONY: ci signoff release rtl-check model cases bench four-state synth equiv check-floorplan versions clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-# Each step leaves its log under build/ and stops the run on a failure.
-# The layout is release 1.1: the functional ECO on the release 1.0 layout,
-# which base rebuilds from the repository's history.
-ci: versions rtl-check model cases bench four-state ring-pair synth base $(FLOW_LAST) views frozen early \
-    check-floorplan check-scan check-targets routed equiv
+# Two designs are built and judged. The frozen design (release 1.0) is built
+# from the checkout and must give the released layout. The delivered design is
+# the selection-hold ECO on that layout, made from the patched copy of the
+# frozen sources (eco/). After the copy is made, the checks of the sources and
+# the layout run side by side, each group in order. Each step leaves its log
+# under build/ and stops the run on a failure.
+CI_SOURCES := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep
+CI_LAYOUT  := synth base eco-synth eco-final eco-views frozen hold-early hold-check-floorplan \
+              hold-check-scan hold-check-targets hold-routed equiv hold-equiv
 
-# The whole sign-off run on the routed design and its hand-off views. It takes
-# about an hour and most of the machine's memory, so it stays out of CI.
-# SIGNOFF_FLAGS=--record renews the run record.
+.PHONY: ci-sources ci-layout
+
+ci: versions eco-source
+	$(MAKE) --no-print-directory -j 2 ci-sources ci-layout
+
+ci-sources:
+	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT)
+
+# The whole sign-off runs of both designs, then the scan and target checks on
+# both layouts. They take about three hours and most of the machine's memory,
+# so they stay out of CI. SIGNOFF_FLAGS=--record renews the run record. Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_FLAGS ?=
 
-signoff: synth $(FLOW_GDS) views frozen
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FLOW_DEF) $(SIGNOFF_FLAGS)
-	$(MAKE) check-scan check-targets
+signoff: base eco-gds eco-views frozen eco-source
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(HOLD_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-scan check-targets || status=1; \
+	$(MAKE) --no-print-directory hold-check-scan hold-check-targets || status=1; \
+	exit $$status
 
-# The release run: the whole run with the release bars, on a clean checkout,
+# The release run: the whole runs with the release bars, on a clean checkout,
 # so that the committed views are compared with fresh ones.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
@@ -174,16 +199,18 @@ four-state: $(RTL_FILES) tests/four_state/dse_four_state.sv
 	    tests/four_state/dse_four_state.sv) 2>&1 | tee $(FOUR_STATE_DIR)/four_state.log
 	grep -q '^FOUR STATE PASS' $(FOUR_STATE_DIR)/four_state.log
 
+# The frozen design's bench. Mutants and coverage are judged on the ECO's
+# bench (hold-bench), which contains it.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synth: $(NETLIST)
+synth: $(FROZEN_NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl design.json
+$(FROZEN_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@tail -n 4 $(SYNTH_DIR)/synth.log
@@ -232,23 +259,11 @@ endif
 # Checks on the layout
 # ------------------------------------------------------------------------------
 
-# Constraints and taps in every mode and corner, then macros and supply nets of
-# the placed design. Fails on an unconstrained endpoint, a constraint that
-# matches nothing, a tap gap, an illegal macro or an unconnected supply pin.
-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_DEF) --out $(BUILD)/signoff/placed
-
+# Utilization, keep-outs, pin sides, macro orientation, chains and routing
+# layers of the placed design against the floorplan
 check-floorplan: $(PLACED_DEF)
-	$(PNR) -log $(FLOW_DIR)/logs/check_floorplan.log checks/floorplan.tcl
-
-# Wiring and slack of the routed design in every mode and corner, with freshly
-# extracted parasitics, the committed views and frozen table against those just
-# built, and the layout against the release 1.0 start. Fails on an open, a
-# short, a router rule violation, negative slack that the pending list does not
-# name, a view that differs from its rebuild, or a start cell that moved.
-routed: $(FLOW_DEF) views frozen
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack,rebuilt,frozen -D layout=$(FLOW_DEF) --out $(BUILD)/signoff/routed
+	@mkdir -p $(CHECKS_DIR)
+	$(PNR) -log $(CHECKS_DIR)/check_floorplan.log checks/floorplan.tcl
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(ECO_BUILD) $(BUILD)/signoff

@@ -1,155 +1,17 @@
 # ------------------------------------------------------------------------------
 # dse.toml
-# Sign-off configuration of the estimator block
+# Sign-off configuration of the frozen estimator block
 # ------------------------------------------------------------------------------
 
-# The frozen table of the release 1.1 ECO is generated (make frozen-update).
-include = ["signoff/dse.limits.toml", "signoff/dse_frozen.toml"]
+# The frozen design is release 1.0, built from the checkout. The delivered
+# design, with the selection-hold ECO, is signed off by dse_hold.toml.
+include = ["signoff/dse.limits.toml", "signoff/dse_block.toml"]
 design  = "design.json"
 
-# The layout under judgement. CI also points it at the placed design
-# (-D layout=build/flow/3_place.def) for the macro and grid checks.
 [vars]
 layout = "build/flow/6_final.def"
 
-# files.synth is the synthesized release 1.1 netlist, which the ECO copied its
-# cones from.
 [files]
 synth = "build/synth/dse.v"
 def   = "$layout"
 gds   = "build/flow/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Port budgets beyond the specification's
-# ------------------------------------------------------------------------------
-
-# The scan ports carry no functional data, so in functional mode they get the
-# pilot stream's budget. In scan shift the tester's budget of 4 ns holds for
-# every port.
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 0.300]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.300]
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram_256x128"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "Scan flops, chains and lockup latches are added in layout. The RTL ties scan_out low and leaves scan_in open."
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "Lockup latch where a chain passes from ring_clk flops to clk flops. It is open while ring_clk is low and holds the last ring bit for the next clk edge."
-
-# ------------------------------------------------------------------------------
-# Resets
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "Core reset pin. It is asserted asynchronously and released by the two-flop synchronizer u_core_reset."
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-modes  = ["func"]
-reason = "Ring reset pin. It is asserted asynchronously and released by the two-flop synchronizer u_ring_reset."
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "Test mode bypasses both reset synchronizers, and the tester drives the resets as inputs timed to the shift clocks."
-
-# ------------------------------------------------------------------------------
-# Crossings between ring_clk and clk
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.request"]
-reason = "Four-phase write request from the ring node into the core, through u_ring_crossing.u_sync_request."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_crossing.acknowledge"]
-reason = "Four-phase acknowledge from the core back to the ring node, through u_ring_crossing.u_sync_acknowledge."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset.second_stage_n"]
-reason = "Core reset status into the ring domain, through u_ring_crossing.u_sync_reset, so that the node refuses packets while the core is in reset."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.request_kernel", "u_ring_node.request_address", "u_ring_node.request_data"]
-reason = "Held write fields. They change only while the request is low, and the core captures them in the cycle after the synchronized request is seen."
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# The committed views are those that make views builds from the routed design.
-[[rebuilt]]
-committed = "views/dse.lef"
-built     = "build/flow/views/dse.lef"
-
-[[rebuilt]]
-committed = "views/dse_slow.lib"
-built     = "build/flow/views/dse_slow.lib"
-
-[[rebuilt]]
-committed = "views/dse_fast.lib"
-built     = "build/flow/views/dse_fast.lib"
-
-[[rebuilt]]
-committed = "views/dse_func.sdc"
-built     = "build/flow/views/dse_func.sdc"
-
-[[rebuilt]]
-committed = "views/dse_shift.sdc"
-built     = "build/flow/views/dse_shift.sdc"
-
-[[rebuilt]]
-committed = "signoff/dse_frozen.toml"
-built     = "build/flow/eco/dse_frozen.toml"

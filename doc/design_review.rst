@@ -16,9 +16,10 @@ Severity is high where a case gives wrong results or loses data in normal operat
 only at limits, after errors or at a change of mode, and low for a wrong figure without functional effect.
 Testbench runs are named by their plusarg. Every run compares ``est_data`` with the reference model and checks
 each kernel beat against the written kernel rows, so a run that reaches a case also checks its result.
-In release 1.1 the cases count_change and saturation share one run, ``+test=count_change +then=saturation``, with
-a core reset between them, so that the hold run keeps the bench at twelve runs. Findings that name
-+test=count_change or +test=saturation are checked by that run. All twelve runs of release 1.0 passed on its RTL
+In the bench of the ECO the cases count_change and saturation share one run,
+``+test=count_change +then=saturation``, with a core reset between them, so that the hold run keeps the bench at
+twelve runs. Findings that name +test=count_change or +test=saturation are checked there by that run, and in the
+bench of the frozen design by runs of their own. All twelve runs of release 1.0 passed on its RTL
 at LANES = 5 and on its synthesized and routed netlists (sign-off's bench and gate-level checks in the whole run
 of commit 59fa58d), and those of release 1.1 passed in the whole run of commit c5c2db8. A ring with two
 estimators cannot be built in the single-instance bench, so S2 is checked at one node by the bench and at two nodes in series by the ring-pair
@@ -26,6 +27,8 @@ unit bench (C2, section 4). The review of the implementation gave four more case
 Release 1.1 adds selection hold as a functional ECO on the routed layout of release 1.0 (Design Plan, section 10).
 The review of its plan gave five cases, H1 to H5. A second review of release 1.1, which read only the Interface
 Specification and section 10 of the Design Plan, gave ten more, H6 to H15 (section 5).
+Release 1.2 keeps release 1.0 in the checkout as the frozen design and applies the selection hold to a copy as
+patches (Design Plan, section 11). The review of that arrangement gave four cases, K1 to K4 (section 6).
 
 2. Findings
 ===========
@@ -235,7 +238,9 @@ mutant rests on four phase hits of the ring break run and would move with the ri
 ========================
 
 Release 1.1 adds selection hold (Interface Specification, section 4.5), made as a functional ECO on the routed
-layout of release 1.0 (Design Plan, section 10). The findings of the review of its plan are listed below.
+layout of release 1.0 (Design Plan, section 10). Since release 1.2 the testbench runs named in this section are
+those of the patched copy's bench, which the ECO's sign-off configuration runs. The findings of the review of its
+plan are listed below.
 
 ====  ========================================  ========  ====================================  ======================
 ID    Failing case                              Severity  Fix                                   Covered by
@@ -250,27 +255,30 @@ H1    The hold bit and the valid bit sat on     high      cfg_hold sits in dse_c
       first estimate kept the old pair instead
       of taking the new entry.
 
-H2    Release 1.1 was planned in the RTL        medium    The RTL, the design description, the  +test=hold; make model
-      alone. The design description, the                  bench, the model and the documents    and make cases (case
-      bench, the model and the documents still            describe release 1.1, and the bench   hold)
-      described release 1.0, and no run set               has a hold run.
-      hold.
+H2    Release 1.1 was planned in the RTL        medium    Release 1.1 put release 1.1 into      +test=hold of the
+      alone. The design description, the                  rtl/, the design description, the     ECO's bench, make
+      bench, the model and the documents still            bench and the model. This fix is      hold-model and make
+      described release 1.0, and no run set               replaced in release 1.2 (section 6).  hold-cases (case hold)
+      hold.                                               The frozen files stay at release
+                                                          1.0, and the ECO's own sign-off
+                                                          configuration judges the patched
+                                                          copy, whose bench has a hold run.
 
-H3    No register had a stated sampling edge.   medium    No RTL change. The Interface          +test=hold (TABLE and
-      The rule of release 1.0 let a TABLE                 Specification, section 7, gives the   threshold writes at
-      write performed at edges 6 to 9 apply               edge of each register and of hold. A  and next to their
-      from the next estimate, but the design              bench case writes a TABLE entry and   edges)
-      uses it for the estimate in flight.                 a threshold inside the sampling
+H3    No register had a stated sampling edge.   medium    No RTL change. The Interface          +test=hold (TABLE, the
+      The rule of release 1.0 let a TABLE                 Specification, section 7, gives the   three threshold groups
+      write performed at edges 6 to 9 apply               edge of each register and of hold. A  and DEFAULT_DOPPLER
+      from the next estimate, but the design              bench case writes a TABLE entry and   written at and next to
+      uses it for the estimate in flight.                 a threshold inside the sampling       their edges)
                                                           window and checks the restated rule.
 
-H4    Timing repair in the ECO could size,      medium    Start cells are locked and            the ECO's start check;
-      buffer or move release 1.0 cells.                   dont_touch, and repair works on the   sign-off frozen
-                                                          new logic only. The ECO stops if a    (routed step in CI)
+H4    Timing repair in the ECO could size,      medium    Start cells are locked and            the ECO's start check,
+      buffer or move release 1.0 cells.                   dont_touch, and repair works on the   sign-off frozen (make
+                                                          new logic only. The ECO stops if a    hold-routed in CI)
                                                           start cell has changed (Design Plan,
                                                           section 10.3).
 
-H5    The new flops change the lengths of the   low       The stitching report gives each       make check-scan (in
-      scan chains, and the polarity of every              chain's length and output polarity,   CI); Integration
+H5    The new flops change the lengths of the   low       The stitching report gives each       make hold-check-scan
+      scan chains, and the polarity of every              chain's length and output polarity,   (in CI), Integration
       chain that takes an odd number of them.             and the scan table of the             Notes, section 10
                                                           Integration Notes is reissued from
                                                           it.
@@ -283,13 +291,14 @@ listed below. H15 is covered by the specification alone.
 ID    Failing case                              Severity  Fix                                   Covered by
 ====  ========================================  ========  ====================================  ======================
 H6    The ECO had no equivalence check, so a    high      None in the design. The plan states   sign-off equiv and rtl
-      wrong or missing cone would reach the               the proofs: the final ECO netlist     (whole run c5c2db8),
-      layout unseen.                                      against the synthesized release 1.1   make equiv in CI
-                                                          netlist and the release 1.1 RTL in
-                                                          sign-off, and the ECO netlist
-                                                          against the synthesized one in CI. A
-                                                          register missing from the ECO's
-                                                          register list fails them.
+      wrong or missing cone would reach the               the proofs. Sign-off proves the       (whole run c5c2db8),
+      layout unseen.                                      final ECO netlist equal to the        make hold-equiv in CI
+                                                          patched copy's synthesized netlist
+                                                          and compares that netlist with the
+                                                          patched RTL, and CI proves the ECO
+                                                          netlist equal to the synthesized
+                                                          one. A register missing from the
+                                                          ECO's register list fails them.
 
 H7    The cones run back to the TABLE and bin   medium    Accepted as the method, and the plan  sign-off slack
       registers, so the copy rebuilds the                 states the size (about 290 cells      (c5c2db8), ECO place
@@ -324,7 +333,7 @@ H11   The rebuilt release 1.0 database, from    medium    The rebuilt routed DEF
       against the signed-off one.                         run's DEF, which is committed with
                                                           the flow, or the build stops.
 
-H12   A new flop at the tail of a chain would   low       No flop goes to the end of a chain.   make check-scan
+H12   A new flop at the tail of a chain would   low       No flop goes to the end of a chain.   make hold-check-scan
       change scan_out in functional mode.                 The scan table of the Integration     (traces and shifts
       Chain lengths and output polarities                 Notes is reissued from the stitching  every chain of the
       change.                                             report. Scan capture patterns are     final database, in CI)
@@ -332,10 +341,10 @@ H12   A new flop at the tail of a chain would   low       No flop goes to the en
                                                           stay unchecked, as the Integration
                                                           Notes, section 11.3, list.
 
-H13   A forced estimate meets an update in      low       No RTL change. The Interface          specification only: no
-      progress, and its S equals the pending              Specification, section 5.3, states    run builds the case
-      pair. The specification left open                   that the flag is set, as the loader
-      whether the overrun flag is set.                    of release 1.0 does for every
+H13   A forced estimate meets an update in      low       No RTL change. The Interface          +test=hold (a forced
+      progress, and its S equals the pending              Specification, section 5.3, states    estimate whose S
+      pair. The specification left open                   that the flag is set, as the loader   equals the pending
+      whether the overrun flag is set.                    of release 1.0 does for every         pair)
                                                           request that meets a busy loader
                                                           with a pair pending.
 
@@ -353,7 +362,71 @@ H15   The overrun flag in test mode was not     low       The test-mode paragrap
                                                           value.
 ====  ========================================  ========  ====================================  ======================
 
-6. Checked and found sound
+6. Review of release 1.2
+========================
+
+Release 1.2 keeps release 1.0 in the checkout as the frozen design, applies the selection hold to a copy as
+patches in eco/, and signs off the ECO with a configuration of its own (Design Plan, section 11). Its plan was
+reviewed from the requirements and the whole Design Plan. The fix of H2, which put release 1.1 into rtl/, is
+withdrawn, because the requirements keep the frozen design's RTL and scripts as they are. The concern of H2,
+that the judged design is the one with hold and that a run sets hold, is met by the ECO's own configuration,
+which judges the patched copy. The findings of this review are listed below.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+K1    After a first build a patch is edited     high      One recipe deletes the copy, copies   make eco-source, seen
+      and make runs again. The frozen sources             the frozen sources afresh, applies    to stop on a changed
+      have not changed, so only the patch step            every patch with --forward and no     context line and to
+      reruns, on a copy that is already                   fuzz, stops on a reject and writes    remake the copy after
+      patched. GNU patch stops on a patch that            its key last. The key is the SHA-256  an edited added line
+      it finds applied, or with -t reverses               of the content of the patches and of
+      every hunk and exits 0. The copy then               the frozen sources, so an edited
+      holds release 1.0 RTL and bench, and                patch always remakes the copy.
+      bench, equiv and the frozen check can
+      pass with no hold logic.
+
+K2    The frozen and the patched RTL both       high      make writes a copy of the frozen RTL  make lockstep (in CI),
+      declare dse, dse_pkg and the other                  with every module and the package     seen to fail with
+      units. Fed both sets unrenamed, the                 renamed (prefix ``frozen_``). The     +hold=1
+      simulator only warns that a module is               run stops if a name is still
+      declared twice and keeps the last                   declared by both copies, if the
+      definition, so both instances run the               renamed copy refers to a patched
+      same RTL and every port matches.                    unit, or if the two copies are the
+                                                          same files.
+
+K3    Only rtl/ was frozen. A bench race is     medium    The lock holds release 1.0's rtl/,    the lock check in make
+      fixed in tb/ instead of the patch, or an            design.json, constraints/, tb/,       bench (in CI) and in
+      exception is added in constraints/ on               model/, tests/, the 22 files of       both whole runs
+      paths that already met timing. Neither              flow/, tools/synth.tcl and
+      the lock of rtl/ nor the DEF checksum               tools/hooks/, 88 files in all.
+      sees it, and both configurations are
+      signed off with files that release 1.0
+      never had.
+
+K4    Two benches, two mutant runs, two         medium    CI keeps the builds and proofs of     CI time on a clean
+      coverage runs and two proofs compete                release 1.1 and adds only the lock,   checkout (Design Plan,
+      with the frozen flow and the ECO for 15             design and bench checks of the        section 11.7)
+      cores, and CI grows to about an hour.               frozen configuration. Mutants and
+                                                          coverage run on the ECO's
+                                                          configuration alone, the sources and
+                                                          the layout run as two groups side by
+                                                          side, and no built result is cached.
+====  ========================================  ========  ====================================  ======================
+
+The checks of K1 and K2 were seen to fail once. A context line changed in the RTL patch stopped the copy's recipe with
+``Hunk #1 FAILED at 73`` and ``eco/1_rtl.patch does not apply to the frozen sources``, and no key was written.
+An added line edited in the bench patch changed the key, so the next make deleted and remade the copy, and the
+edit landed in it. With hold set in every CONTROL write (``+hold=1``), the lockstep run fails at its first
+mismatch, on ``est_data`` at ``clk`` cycle 11151. The lockstep run is a simulation of one stimulus, not a proof
+of equivalence.
+
+The lock check passes with a configuration named ``dse_hold`` that includes the locked limits file of ``dse``
+(signoff/dse.limits.toml), so the ECO needs no locked limits file of its own. The ECO's design description names
+the patched copy's files, and its ceilings on added cells and rerouted nets are regression bounds on the same
+ECO, not limits of the specification.
+
+7. Checked and found sound
 ==========================
 
 The first check recomputed the following and found them sound: the stage budget at SS, clock-gate enables
@@ -370,3 +443,7 @@ at the rising edge of enable, a discarded estimate that loads previous_entry wit
 loader's cases with held pairs, the force flag that sends a held pair again, provisional estimates and changes of
 N, the 26-cycle bound, the ten flops, the balance of the chains, the parity of chain polarities, and the data
 multiplexer in place of a second clock gate.
+
+The review of release 1.2 found these sound: the ECO steps of release 1.1 unchanged in function, the frozen table
+against the frozen design's routed DEF, the rows of the hand-off views in the ECO's configuration, and both
+configurations in one release run.

@@ -11,9 +11,11 @@ which lie beside its south edge, and it is programmed at boot over a register ri
 It is a flat ASAP7 block with eleven SRAM macros inside. Its ports and registers are specified in the Interface
 Specification, and its implementation in the Design Plan.
 
-Figures that depend on the layout are read from the hand-off views and reports of the release 1.1 layout,
-the functional ECO on the routed layout of release 1.0. The views are built from it by ``make views`` and are
-committed with the design.
+The block handed over is release 1.0 with the selection-hold ECO, which adds CONTROL bit 1 (Interface
+Specification, section 4.5) as a functional ECO on the routed layout of release 1.0. Figures that depend on the
+layout are read from the hand-off views and reports of that layout, the ECO layout below, which equals the layout
+of release 1.1 byte for byte. The views are built from it by ``make eco-views`` and are committed with the
+design.
 
 2. Outline and placement
 ========================
@@ -59,7 +61,7 @@ The pins run in the order below, south pins from west to east and west pins from
 a rectangle of 0.024 um across the edge and 0.084 um into the block, on M5 on the south edge and on M4 on the
 west edge, and lies on a track of its layer. Neighbouring pins are 1.056 or 1.104 um apart on the south edge
 and 1.008 or 1.056 um apart on the west edge. The positions are pin centres read from the abstract of the
-release 1.1 layout. They follow from the pin order and the outline, so they stay fixed with the outline.
+ECO layout. They follow from the pin order and the outline, so they stay fixed with the outline.
 
 =====  ==============================================  ====================
 Edge   Pins, in order                                  Position (um)
@@ -135,7 +137,7 @@ clock the port registers of the channel estimator and of the channel filter at t
 reaches the estimator's pin plus that mean arrival. Any offset from it is taken from the neighbour's budget
 for setup, or from its hold margin.
 
-The insertion delays are given below, from the timing models of the release 1.1 layout and the sessions that
+The insertion delays are given below, from the timing models of the ECO layout and the sessions that
 wrote them, for a rising edge with an ideal transition at the pin.
 
 ==========  ======  =========================  ============================  ==========================
@@ -231,7 +233,7 @@ The ring ports are budgeted with 4 ns outside the block on each side, which leav
 direct link from one node's ``ring_out`` to the next node's ``ring_in`` is not closed by these budgets alone,
 so it is timed at the top level with the blocks' timing models, in which these paths are a flop and its
 buffering to the pin. Setup is met with a wide margin at 10 ns. Hold sets a limit on the skew of ``ring_clk``
-between the two estimators. In the FF model of the release 1.1 layout the earliest ``ring_out``
+between the two estimators. In the FF model of the ECO layout the earliest ``ring_out``
 clock-to-output is 209.1 ps and the longest ``ring_in`` hold time 141.4 ps (ideal transitions, 4 fF). With
 the early derate of 0.95 and the hold uncertainty of 8 ps, the link holds while ``ring_clk`` reaches the
 second estimator no more than 49 ps after the first, before any wire delay.
@@ -276,7 +278,7 @@ flop through a gate with ``rst_n`` (section 6), which gives the models one arc f
 ``rst_n`` to ``pilot_ready``. Its delay is 197.2 to 212.3 ps at SS and 102.2 to 111.6 ps at FF, with an ideal
 transition at ``rst_n`` and 4 fF of load. The models carry that delay but not its bound, which stands in the
 block's own constraints. The input checks are given below as the largest of each group's bits. They are read
-from the models of the release 1.1 layout with ideal transitions.
+from the models of the ECO layout with ideal transitions.
 
 ===============================  ==========  ===========  ===========  ===========  ===========
 Inputs                           Clock       Setup SS     Hold SS      Setup FF     Hold FF
@@ -307,9 +309,9 @@ Outputs                          Clock       SS (ps)              FF (ps)
 ===============================  ==========  ===================  ===================
 pilot_ready                      clk         456.8 to 508.5       264.9 to 289.6
 est_valid, est_data              clk         366.2 to 523.3       220.8 to 301.2
-kern_valid, kern_first,          clk         385.0 to 504.8       228.3 to 293.7
+kern_valid, kern_first,          clk         385.0 to 504.9       228.3 to 293.7
 kern_last, kern_data
-scan_out                         clk         370.5 to 514.7       222.6 to 297.9
+scan_out                         clk         370.5 to 514.8       222.6 to 297.9
 ring_out_valid, ring_out_first,  ring_clk    363.1 to 402.1       209.1 to 226.7
 ring_out_data
 ===============================  ==========  ===================  ===================
@@ -318,12 +320,12 @@ ring_out_data
 a setup (recovery) time only, because removal is left to their synchronizers. ``kern_ready`` passes logic
 before its flops (Interface Specification, section 5.1), which gives it the largest setup time on ``clk``.
 The ``clk`` pin carries a minimum period of 670.0 ps at SS and 389.6 ps at FF, the period at which the
-block's worst internal path would just meet. In the release 1.1 layout the worst path lies in the metric unit
+block's worst internal path would just meet. In the ECO layout the worst path lies in the metric unit
 and passes no SRAM, and the worst path into or out of an SRAM has 113 ps of slack at SS, but the periods rest
 on the SRAMs' typical-only model and are estimates.
 
 Hold inside the block does not show in the models. Its worst slack at FF is small (3.5 ps in the timing of the
-views of the release 1.1 layout), so a flat timing run of the chip should judge these paths with the block's
+views of the ECO layout), so a flat timing run of the chip should judge these paths with the block's
 netlist and parasitics and keep the hold uncertainty of 8 ps.
 
 9. Update bound
@@ -344,11 +346,11 @@ The block has sixteen scan chains, and chain i runs from ``scan_in[i]`` to ``sca
 ``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled, and ``scan_en`` selects the scan
 input of every flop and holds every clock gate open. In operation both are held low.
 
-Release 1.1 adds ten scan flops, which the ECO stitches between neighbouring ``clk`` flops of the chains
-nearest to them, never at a chain's end, so every scan output keeps its last flop. The chains are listed below,
-from the ECO's stitching report (``build/flow/eco/scan_chains.rpt``) of the release 1.1 layout, which the scan
-shift check traces again in the final netlist. The kit's scan flop has an inverted output only, so a chain may
-deliver the complement of the bits shifted in.
+The ECO adds ten scan flops, which it stitches between neighbouring ``clk`` flops of the chains nearest to them,
+never at a chain's end, so every scan output keeps its last flop. The chains are listed below, from the ECO's
+stitching report (``build/eco/flow/scan_chains.rpt``), which the scan shift check traces again in the final
+netlist. The kit's scan flop has an inverted output only, so a chain may deliver the complement of the bits
+shifted in.
 
 =======  ===========================  ======  ========  =============  ==========================================
 Chains   Ports                        Flops   Latches   Output         Clocks
@@ -359,11 +361,10 @@ Chains   Ports                        Flops   Latches   Output         Clocks
 15       scan_in[15] to scan_out[15]  737     1         inverted       ring_clk for the first 191 flops, then clk
 =======  ===========================  ======  ========  =============  ==========================================
 
-A full load takes 745 shift cycles. Chain 14 holds nine of the new flops and chain 15 one, so the outputs of
-both changed polarity against release 1.0 (736 flops each, as shifted in). In chain 15 the lockup latch passes
-the last ``ring_clk`` bit to the first ``clk`` flop. The scan shift simulation of ``make check-scan`` traced these
-lengths and polarities in the final netlist of the release 1.1 layout and flushed every chain through it
-without an error.
+A full load takes 745 shift cycles. Chain 14 holds nine of the new flops and chain 15 one, so the outputs of both
+changed polarity against release 1.0 (736 flops each, as shifted in). In chain 15 the lockup latch passes the last
+``ring_clk`` bit to the first ``clk`` flop. The scan shift simulation of ``make hold-check-scan`` traced these
+lengths and polarities in the final netlist of the ECO layout and flushed every chain through it without an error.
 
 11. Hand-off views
 ==================
@@ -385,12 +386,15 @@ Timing model, FF            views/dse_fast.lib               functional mode at 
 Constraints, functional     views/dse_func.sdc               functional mode, as sign-off reads it
 Constraints, scan shift     views/dse_shift.sdc              scan shift mode, as sign-off reads it
 Pin order                   flow/pin_order.txt               the frozen sequence of south and west pins
-Layout (GDS)                build/flow/6_final.gds           the routed block with the SRAM macros merged
-Netlist                     build/flow/6_final.v             Verilog of the final netlist, with scan
-Parasitics                  build/flow/6_final.spef          SPEF extracted from the routed block
+Layout (GDS)                build/eco/flow/6_final.gds       the routed block with the SRAM macros merged
+Netlist                     build/eco/flow/6_final.v         Verilog of the final netlist, with scan
+Parasitics                  build/eco/flow/6_final.spef      SPEF extracted from the routed block
 Run records                 runs/                            the table of runs and a record of each run that
                                                              decided something
 ==========================  ===============================  ==================================================
+
+The same files of the frozen design, release 1.0, lie under build/flow. They are built as the start of the ECO and
+are not handed over.
 
 The constraints are the mode constraints of the block as the timer reads them on the routed design, written
 out in full. Each port budget names the register nearest the mean clock arrival as its reference pin, so the
@@ -400,13 +404,15 @@ mode constraints.
 11.2 Building the views
 -----------------------
 
-``make views`` builds the abstract, the two timing models and the two constraint files from the routed design
-under build/flow/views, each in a session of its own, and ``make views-update`` copies them into views/. The
-routed design comes from ``make final``, and the layout from ``make gds``. Each view starts with a line that
-names these targets, and holds no date, path or tool version, so a rebuild of the same layout gives the same
-files, and sign-off compares the committed views with a fresh build. Each constraint file is read back in a fresh
-session on the final netlist, where it must source nothing and give the same setup and hold slack through
-every port, at both corners, as the mode's own constraints.
+``make eco-views`` builds the abstract, the two timing models and the two constraint files from the ECO layout
+under build/eco/flow/views, each in a session of its own, and ``make eco-views-update`` copies them into views/.
+The routed design comes from ``make eco-final``, and the layout from ``make eco-gds``. The view script is that of
+the frozen flow, which ``make views`` runs on the frozen design under build/flow/views, so each view starts with a
+line that names the frozen flow's targets (``make views`` and ``make views-update``). No view holds a date, path
+or tool version, so a rebuild of the same layout gives the same files, and the ECO's sign-off compares the
+committed views with a fresh build. Each constraint file is read back in a fresh session on the final netlist,
+where it must source nothing and give the same setup and hold slack through every port, at both corners, as the
+mode's own constraints.
 
 11.3 What the views rest on
 ---------------------------

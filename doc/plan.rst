@@ -28,6 +28,11 @@ placed instance count nearest 82,000.
 What is seen at the ports and registers is specified in the Interface Specification. This plan covers the
 implementation behind it.
 
+The delivered design is release 1.0 with the selection-hold ECO. The ECO adds one function, selection hold
+(section 10), and is made on the routed layout of release 1.0, which the repository keeps as the frozen design
+(section 11). Sections 2 to 9 describe release 1.0, with what the ECO adds marked (ECO), and section 10 gives
+the function and the ECO in full.
+
 2. Units
 ========
 
@@ -45,9 +50,9 @@ dse_history           1         history SRAM wrappers, address, data and read ho
 dse_lane              LANES     operand registers, operand masking, complex multiply in two stages
 dse_accumulator       1         product select, twelve 43-bit complex lag accumulators, lag-zero power
 dse_metric            1         snapshot, leading zeros, normalization, rounding, squares, compares, bins
-dse_selector          1         45-entry map from the two bins to a kernel pair
+dse_selector          1         45-entry map from the two bins to a kernel pair, selection hold (ECO)
 dse_loader            1         kernel SRAM wrappers, update sequencing, output FIFO, kernel output slice
-dse_config            1         core-domain registers, sticky flags, force flag
+dse_config            1         core-domain registers, sticky flags, force flag, hold bit (ECO)
 dse_ring_node         1         flit path, hop count, packet decode, held write request
 dse_ring_crossing     1         four-phase request and acknowledge between ring_clk and clk
 dse_clock_gate        many      wrapper of the kit's integrated clock gate
@@ -171,7 +176,7 @@ Edge       Step
 4, 5       squares and their sums
 6 to 8     compare with the thresholds, four lags an edge
 9          Doppler and delay bins
-10         selector lookup
+10         selector lookup, and the hold decision (ECO, section 10.2)
 11         est_valid and est_data registered, first kernel address registered
 12         SRAM read
 13         read register
@@ -601,7 +606,7 @@ The figures below come from the whole sign-off run of commit 59fa58d and the run
 The plan's values are marked as estimates, derived values or limits. Figures that rest on the SRAM macros'
 typical-only model are estimates even when measured. They are the figures of release 1.0. The figures of
 release 1.1 (section 10), measured on its ECO layout, are compared with these in the run records (ECO record,
-section 3).
+section 3). The ECO layout of release 1.2 equals that of release 1.1 (section 11.3).
 
 ==============================  ============================================  ==========================
 Figure                          Plan                                          Measured
@@ -655,19 +660,20 @@ the pipeline.
 
 The function adds ten flops (``previous_entry``, ``previous_valid`` and ``cfg_hold``), an 8-bit compare and the
 multiplexers of the pair registers. In the layout the change is larger, because the ECO copies the whole lookup
-(section 10.3).
+(section 10.3). The RTL in rtl/ stays at release 1.0, and the change is the RTL patch of the ECO (section 11.2).
+
+Synthesis of the ECO's RTL keeps the pair registers out of the inferred clock gates, so that the hold decision
+stays a data multiplexer behind their own gate. Otherwise it runs the frozen synthesis script unchanged.
 
 10.3 ECO
 --------
 
 Release 1.1 is made as a functional ECO on the routed layout of release 1.0, whose outline, pins and remaining
-cells stay in place. The release 1.1 RTL is synthesized as before. ``make base`` rebuilds release 1.0 from its
-commit (172a439) in the repository's history. The sources of that commit are extracted into build/base and built
-by their own Makefile, and the routed DEF must match the SHA-256 checksum of the release run's DEF, which is
-committed in flow/base_def.sha256. The build stops with a message where the DEF differs, and where the
-history is missing, as in a shallow clone.
+cells stay in place. The ECO starts from the routed database of the frozen design, which the frozen flow builds
+from the checkout (section 11.1), and reads the synthesized netlist of the patched copy (section 11.2).
 
-The ECO steps are scripts in flow/eco and run in the order below.
+The ECO steps are scripts in flow/eco, with their own settings in flow/eco/settings.tcl, and run in the order
+below.
 
 #. ``cones.py`` reads the registers whose next state changes from flow/eco/registers.txt (``pair_time``,
    ``pair_freq``, ``previous_entry``, ``previous_valid`` and ``cfg_hold``) and traces their fan-in cones in the
@@ -686,7 +692,8 @@ The ECO steps are scripts in flow/eco and run in the order below.
    dont_touch as well. Design repair and timing repair for setup and hold then work on the new logic with
    placement estimates, and detailed placement follows.
 #. ``route.tcl`` runs an incremental global route of the nets whose pins changed, and detailed routing.
-#. ``fill.tcl`` places the fill again. The final stage, the GDS and the views follow as for release 1.0.
+#. ``fill.tcl`` places the fill again. The final stage, the GDS merge and the views of the frozen flow then run on
+   the ECO's database (section 11.3).
 
 After placement, after routing and after fill, the ECO stops if a start cell has lost its master, its place or its
 orientation. The cells that the ECO removed are read from its list of removed cells and are not checked.
@@ -695,9 +702,9 @@ The cones run back to the TABLE and bin registers, so the whole 45-entry lookup 
 cells (279 cone cells and the ten new flops), and repair adds 6 more. The 219 cells of the old lookup are
 removed, and sign-off's frozen check counts 295 cells added and 219 removed. The eight pair registers are kept,
 and ten flops are new. Because the loads of the old lookup are removed, the loads of the start registers change
-little. The pair registers and
-``previous_entry`` share the two pair clock gates of release 1.0, which then drive eight flops each. No clock tree
-step follows, and clock slew and skew, the port register skew included, are checked by sign-off.
+little. The pair registers and ``previous_entry`` share the two pair clock gates of release 1.0, which then
+drive eight flops each. No clock tree step follows, and clock slew and skew, the port register skew included, are
+checked by sign-off.
 
 Timing repair runs on placement estimates before routing. Sign-off's slack after routing decides, and the routed
 step in CI fails on negative slack. Where a path misses, a scripted repair of the new logic on the routed database
@@ -709,12 +716,194 @@ polarity of its output. The scan table of the Integration Notes, section 10, is 
 stitching report.
 
 Die, core, pins, pin order and ports stay as frozen, so the abstract stays the same. The [frozen] table of
-sign-off compares the ports, pins, pin order, outline and placement of the final layout with the rebuilt release
-1.0 DEF. It is generated by ``frozen.py`` into signoff/dse_frozen.toml, with the cells of the ECO's list of
-removed cells as exceptions, and signoff/dse.toml includes it. The block thus keeps one sign-off configuration
-with the limits of release 1.0. Fill is not counted by the placement check.
+sign-off compares the ports, pins, pin order, outline and placement of the final layout with the frozen design's
+routed DEF. It is generated by ``frozen.py`` into signoff/dse_hold_frozen.toml, with the cells of the ECO's list
+of removed cells as exceptions, and the ECO's sign-off configuration includes it (section 11.4). Fill is not
+counted by the placement check.
 
-Sign-off's equiv check proves the final ECO netlist equal to the synthesized release 1.1 netlist, and its rtl
-check compares that netlist with the release 1.1 RTL. ``make equiv`` in CI proves the ECO netlist equal to the
-synthesized one with ``scan_en`` held low. A register missing from flow/eco/registers.txt keeps its old cone, and
-these proofs fail on it.
+Sign-off's equiv check of the ECO's configuration proves the final ECO netlist equal to the synthesized netlist
+of the patched copy, and its rtl check compares that netlist with the patched RTL. ``make hold-equiv`` in CI
+proves the ECO netlist equal to the synthesized one with ``scan_en`` held low. A register missing from
+flow/eco/registers.txt keeps its old cone, and these proofs fail on it.
+
+11. Release 1.2: frozen design and patched ECO
+==============================================
+
+Release 1.2 changes how the repository keeps the design, not the design. The checkout holds the frozen design,
+release 1.0, as it was released. The selection hold of section 10 is kept as patches that make applies to a
+copy, and the ECO has a sign-off configuration of its own with the same limits. Function, layout and hand-off
+views are those of release 1.1. Release 1.1 had put its change into rtl/ and rebuilt release 1.0 from the
+repository's history, and that arrangement is withdrawn (Design Review, section 6).
+
+11.1 Frozen design
+------------------
+
+The frozen design is release 1.0 (commit 172a439). The parts below equal that commit's files, and the sign-off
+lock holds every one of them, so the lock check fails on any change (Design Review, K3). New files may be placed
+beside them.
+
+========================  ====================================================================================
+Part                      Files
+========================  ====================================================================================
+RTL                       rtl/
+Description, constraints  design.json, constraints/
+Bench, model and tests    tb/, model/, tests/ (cases, four-state run, ring-pair bench)
+Layout flow               the 22 files of flow/ at that commit (stage scripts, settings, make include, pin
+                          order, GDS merge)
+Synthesis                 tools/synth.tcl, tools/hooks/
+========================  ====================================================================================
+
+``make base`` builds the frozen design from the checkout under build/flow and stops unless the routed DEF matches
+the checksum of the release 1.0 release run (flow/base_def.sha256). A tool update that moves the layout therefore
+stops the ECO as well, and the frozen design would then need a release of its own. signoff/dse.toml signs off the
+frozen design as at release 1.0, without a [frozen] table and without rows for the hand-off views.
+
+11.2 Patches and the patched copy
+---------------------------------
+
+The selection hold is kept in eco/ as patches for ``patch -p1``, listed below in the order in which they are
+applied.
+
+==================  ==========================================================================================
+Patch               Changes
+==================  ==========================================================================================
+1_rtl.patch         RTL of ``dse``, ``dse_config`` and ``dse_selector`` (section 10.2)
+2_model.patch       reference model, case generator and its self-test, generated case tests/cases/hold
+3_bench.patch       testbench, with the hold run (tb/dse_tb_hold.svh)
+4_design.patch      design description, whose bench runs include ``+test=hold``
+5_lockstep.patch    lockstep bench of the frozen and patched RTL (tests/lockstep/dse_lockstep_tb.sv)
+==================  ==========================================================================================
+
+``make eco-source`` makes the patched copy under build/eco/source in one recipe. It deletes the copy, copies the
+frozen sources that the patches may change (rtl/, tb/, model/, tests/ and design.json), applies every patch with
+``--forward`` and no fuzz, stops on any reject, and writes its key last. The key is the SHA-256 of the content of
+the patches and of those frozen sources, never of their dates, so an edited patch always gives a fresh copy
+(Design Review, K1). flow/eco/description.py then writes build/eco/design.json, the ECO's design description,
+which names the copy's files by their paths from the project's root.
+
+The copy's RTL has a key of its own, which changes only with the RTL, so a change to the bench alone does not
+rebuild the ECO's netlist. The patches hold no tool command. The one tool setting of the ECO, the clock-gate
+exception of section 10.2, is a synthesis script of its own in tools/.
+
+11.3 ECO layout
+---------------
+
+The ECO's netlist is synthesized from the copy's RTL. The layout steps of section 10.3 start from the frozen
+design's routed database (build/flow/6_final.odb) and write their own folder, build/eco/flow. The frozen flow's
+final and view scripts then run in that folder, in which 6_1_eco.odb is a link to the filled ECO database. The
+results of both designs lie as below.
+
+======================  ============================  ====================================  ==============
+Result                  Frozen design (release 1.0)   ECO (delivered)                       ECO target
+======================  ============================  ====================================  ==============
+Synthesized netlist     build/synth/dse.v             build/eco/synth/dse.v                 eco-synth
+ECO step databases      none                          build/eco/flow/1_insert.odb to        eco-cones to
+                                                      5_fill.odb                            eco-fill
+Routed database, DEF,   build/flow/6_final.odb,       build/eco/flow/6_final.odb, .def,     eco-final
+netlist, SPEF           .def, .v, .spef               .v, .spef
+GDS                     build/flow/6_final.gds        build/eco/flow/6_final.gds            eco-gds
+Hand-off views          build/flow/views              build/eco/flow/views                  eco-views
+Frozen table            none                          build/eco/flow/dse_hold_frozen.toml   frozen
+======================  ============================  ====================================  ==============
+
+The build of release 1.2 gave the ECO's synthesized netlist, placed DEF, routed DEF, list of removed cells and
+scan chain report equal byte for byte to those of release 1.1. The SHA-256 of the routed DEF begins with
+2b035cfe.
+
+11.4 Sign-off configurations
+----------------------------
+
+Each design has its own sign-off configuration. Both include the same locked limits file
+(signoff/dse.limits.toml) and signoff/dse_block.toml, which holds the modes, port budgets, macros, scan, resets
+and crossings that the two designs share. They differ in the items below.
+
+====================  ===================================  =====================================================
+Item                  dse (signoff/dse.toml)               dse_hold (signoff/dse_hold.toml)
+====================  ===================================  =====================================================
+Design description    design.json                          build/eco/design.json, the patched copy
+Synthesized netlist   build/synth/dse.v                    build/eco/synth/dse.v
+Layout                build/flow/6_final.def and .gds      build/eco/flow/6_final.def and .gds
+Bench                 twelve runs of release 1.0           twelve runs, ``+test=hold`` among them
+[frozen] table        none                                 signoff/dse_hold_frozen.toml, against
+                                                           build/flow/6_final.def, with the 219 removed cone
+                                                           cells under its exceptions
+Goals of its own      none                                 four, given below
+Rebuilt files         none                                 the five committed views and the frozen table
+Pending key           ``dse:``                             ``dse_hold:``
+====================  ===================================  =====================================================
+
+The goals of the ECO are given below with their reasons.
+
+================  =======  =================================================================================
+Figure            Max      Reason
+================  =======  =================================================================================
+cells_moved       0        every start cell keeps its place, apart from the removed cone cells
+cells_resized     0        every start cell keeps its master
+cells_added       590      twice the 295 cells of release 1.1, a regression bound on the same ECO
+nets_rerouted     1,942    twice the 971 nets of release 1.1, a regression bound on the same ECO
+================  =======  =================================================================================
+
+The two ceilings are not limits of the specification. They catch a change of the flow that spreads the ECO.
+
+11.5 Hand-off views
+-------------------
+
+The committed views are the ECO's. ``make eco-views`` builds them, ``make eco-views-update`` copies them into
+views/, and the ECO's configuration compares the committed copies with a fresh build. The two timing models were
+renewed from the build of release 1.2, because those committed with release 1.1 came from an ECO run before the
+fix of escaped names and differed by up to 0.03 ps. The abstract and the two constraint files are unchanged. The
+frozen design's views under build/flow/views are not committed.
+
+11.6 Tests added to the patch
+-----------------------------
+
+The patch closes three gaps in the tests of release 1.1. The hold run builds the case of Design Review, H13, a
+forced estimate whose S equals the pending pair. It also sweeps the write edge of threshold groups 1 and 2 and of
+DEFAULT_DOPPLER across the sampling edges that the Interface Specification, section 7, gives. The lockstep run
+(``make lockstep``) simulates the frozen RTL and the patched RTL side by side on one stimulus with hold clear, and
+compares every output port in every ``clk`` cycle.
+
+Both RTL sets declare the same units, so make writes a copy of the frozen RTL with every module and the package
+renamed (prefix ``frozen_``). The run stops if a name is still declared by both copies, if the renamed copy
+refers to a patched unit, or if the two copies are the same files (Design Review, K2). The stimulus of the run is
+given below.
+
+====================================================================  ==========
+Stimulus                                                              Count
+====================================================================  ==========
+``clk`` cycles                                                        91,420
+estimates                                                             81
+kernel updates                                                        64
+register writes, to every register of the map, with CONTROL bit 1     228
+clear
+kernel writes                                                         20
+enable cleared and set again, during an update and in mid-symbol      2
+core reset alone in mid-traffic, during an update                     1
+ring reset alone in mid-traffic, in the middle of a packet            1
+====================================================================  ==========
+
+The run passes (``LOCKSTEP PASS``) in about 25 s. With ``LOCKSTEP_ARGS=+hold=1`` every CONTROL write sets hold,
+and the run fails, first on ``est_data`` at ``clk`` cycle 11151. The lockstep run is a simulation of one
+stimulus, not a proof that the two designs are equal with hold clear.
+
+11.7 Runs
+---------
+
+``make ci`` makes the patched copy and then runs the two groups below side by side, each in order. No built
+result is cached, so every run builds both designs afresh (Design Review, K4).
+
+========  ====================================================================================================
+Group     Steps
+========  ====================================================================================================
+Sources   lock, design and bench of the frozen design, the copy's RTL check, model and cases, the ECO's bench
+          with mutants and coverage, the four-state run, the ring-pair bench, the lockstep run
+Layout    synthesis and layout of the frozen design with its checksum, synthesis of the ECO, the ECO steps
+          through fill, final files, views, frozen table, early check, floorplan check, scan and target checks,
+          routed checks, equivalence of the frozen and of the ECO netlists
+========  ====================================================================================================
+
+CI took N minutes on a clean checkout of commit X. The aim is 30 minutes, and the CI of release 1.1 took 41.
+
+``make signoff`` runs both configurations whole, and then the scan and target checks on both layouts.
+``make release`` does the same with the release bars. Release 1.2 is signed off when both configurations give SIGNOFF
+PASS in one release run on a clean checkout, the frozen check included, and the scan and target checks pass.

@@ -99,23 +99,36 @@ include tests/ring_pair/ring_pair.mk
 # Two designs are built and judged. The frozen design (release 1.0) is built
 # from the checkout and must give the released layout. The delivered design is
 # the selection-hold ECO on that layout, made from the patched copy of the
-# frozen sources (eco/). After the copy is made, the checks of the sources and
-# the layout run side by side, each group in order. Each step leaves its log
-# under build/ and stops the run on a failure.
+# frozen sources (eco/). After the copy is made, the checks of the sources run
+# beside the builds of both layouts, and then the checks of the layouts and
+# the equivalence proofs run side by side. Each group runs in order, leaves its
+# logs under build/ and stops the run on a failure.
 CI_SOURCES := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep
-CI_LAYOUT  := synth base eco-synth eco-final eco-views frozen hold-early hold-check-floorplan \
-              hold-check-scan hold-check-targets hold-routed equiv hold-equiv
+CI_BUILD   := synth base eco-synth eco-final eco-views frozen
+CI_PLACED  := hold-early hold-check-floorplan hold-check-scan hold-check-targets
+CI_ROUTED  := hold-routed
+CI_PROOFS  := equiv hold-equiv
 
-.PHONY: ci-sources ci-layout
+.PHONY: ci-sources ci-build ci-placed ci-routed ci-proofs
 
 ci: versions eco-source
-	$(MAKE) --no-print-directory -j 2 ci-sources ci-layout
+	$(MAKE) --no-print-directory -j 2 ci-sources ci-build
+	$(MAKE) --no-print-directory -j 3 ci-placed ci-routed ci-proofs
 
 ci-sources:
 	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
 
-ci-layout:
-	$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT)
+ci-build:
+	$(MAKE) --no-print-directory -j 1 $(CI_BUILD)
+
+ci-placed:
+	$(MAKE) --no-print-directory -j 1 $(CI_PLACED)
+
+ci-routed:
+	$(MAKE) --no-print-directory -j 1 $(CI_ROUTED)
+
+ci-proofs:
+	$(MAKE) --no-print-directory -j 1 $(CI_PROOFS)
 
 # The whole sign-off runs of both designs, then the scan and target checks on
 # both layouts. They take about three hours and most of the machine's memory,

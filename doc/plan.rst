@@ -859,7 +859,10 @@ frozen design's views under build/flow/views are not committed.
 
 The patch closes three gaps in the tests of release 1.1. The hold run builds the case of Design Review, H13, a
 forced estimate whose S equals the pending pair. It also sweeps the write edge of threshold groups 1 and 2 and of
-DEFAULT_DOPPLER across the sampling edges that the Interface Specification, section 7, gives. The lockstep run
+DEFAULT_DOPPLER across the sampling edges that the Interface Specification, section 7, gives. Where the measured
+write delay from the ring is exact, every sweep, those of hold and TABLE included, requires a write at the
+register's own edge to apply to the estimate and a later one to apply to the next, so a register sampled one edge
+early or late fails the run. The lockstep run
 (``make lockstep``) simulates the frozen RTL and the patched RTL side by side on one stimulus with hold clear, and
 compares every output port in every ``clk`` cycle.
 

@@ -134,12 +134,15 @@ ci-proofs:
 # both layouts. They take about three hours and most of the machine's memory,
 # so they stay out of CI. SIGNOFF_FLAGS=--record renews the run record. Every
 # step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_JOBS=8 suits a machine with nothing else running; a whole run took
+# up to 17 GB with 4.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 4
 
 signoff: base eco-gds eco-views frozen eco-source
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(HOLD_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(HOLD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-targets || status=1; \
 	$(MAKE) --no-print-directory hold-check-scan hold-check-targets || status=1; \
 	exit $$status

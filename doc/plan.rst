@@ -905,7 +905,8 @@ Layout    synthesis and layout of the frozen design with its checksum, synthesis
           routed checks, equivalence of the frozen and of the ECO netlists
 ========  ====================================================================================================
 
-CI took N minutes on a clean checkout of commit X. The aim is 30 minutes, and the CI of release 1.1 took 41.
+CI took 32 minutes on a clean checkout of commit 930bfec, beside a whole sign-off run. The aim is 30 minutes,
+and the CI of release 1.1 took 41.
 
 ``make signoff`` runs both configurations whole, and then the scan and target checks on both layouts.
 ``make release`` does the same with the release bars. Release 1.2 is signed off when both configurations give SIGNOFF

@@ -42,9 +42,10 @@ and fill, taken from the synthesized netlist for placed runs and from the final 
 2. Sign-off Runs
 ================
 
-Sign-off was run on the routed databases listed below, some with a subset of its checks and five whole. Its timing
+Sign-off was run on the routed databases listed below, some with a subset of its checks and the others whole. Its timing
 uses its own extraction, so its slack differs from the table above. The whole runs are recorded in signoff.rst,
-the release run of release 1.0 in release.rst, and that of release 1.1 in release_1_1.rst.
+the release run of release 1.0 in release.rst, that of release 1.1 in release_1_1.rst, and the runs of release
+1.2, which sign off the frozen design (dse) and the ECO (dse_hold) apart, in eco_patch.rst.
 
 =============  ========  ====================================  ==================================  ==========
 Run            Layout    Checks                                Result                              Wall
@@ -63,6 +64,8 @@ whole_8513c42  8513c42   every check, --record                 parasitics, power
 verif_para     c5c2db8   parasitics                            pass                                10 min
 whole_c5c2db8  c5c2db8   every check, --record                 SIGNOFF PASS, 30 pass               79 min
 release_1_1    76a725a   every check, --release                SIGNOFF PASS, 31 pass               93 min
+whole_09c31dd  09c31dd   every check of dse and dse_hold,      SIGNOFF PASS, 28 and 30 pass        196 min
+                         --record
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -78,4 +81,6 @@ scan_clock_gates.rst    test enable of the inferred clock gates in shift    plac
 bench_build.rst         testbench build time in CI                          ci3, ci4, tbtest, bench_11
 hold_run.rst            hold run: sampling edges, release 1.0 RTL, probes   bench_11, probes M1 to M5
 eco.rst                 functional ECO of release 1.1 on release 1.0        whole_c5c2db8
+eco_patch.rst           release 1.2: the ECO kept as patches, K1 and K2     whole_09c31dd, ci_12eba68,
+                        failures, CI schedule                               ci_930bfec
 ======================  ==================================================  ============================

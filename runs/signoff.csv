@@ -2,7 +2,7 @@ name,figure,value
 dse,bench_lanes,5
 dse,bench_symbol_cycles,2458
 dse,bench_update_latency,14
-dse,cell_area_um2,11080.9
+dse,cell_area_um2,11071.7
 dse,core_area_um2,32344.4
 dse,die_area_um2,33452.5
 dse,excepted_endpoints,316
@@ -11,8 +11,25 @@ dse,hold_slack_ns,0.003874
 dse,lane_cycles_per_symbol,12290
 dse,max_delays_ns,4.67817
 dse,period_ns,0.678168
-dse,power_mw,88.8294
-dse,setup_slack_ns,0.027641
-dse,synth_cells,63335
-dse,timed_endpoints,50465
-dse,wire_length_um,536321
+dse,power_mw,88.8209
+dse,setup_slack_ns,0.027599
+dse,synth_cells,62885
+dse,timed_endpoints,50425
+dse,wire_length_um,533158
+dse_hold,bench_lanes,5
+dse_hold,bench_symbol_cycles,2458
+dse_hold,bench_update_latency,14
+dse_hold,cell_area_um2,11080.9
+dse_hold,core_area_um2,32344.4
+dse_hold,die_area_um2,33452.5
+dse_hold,excepted_endpoints,316
+dse_hold,exceptions,14
+dse_hold,hold_slack_ns,0.003874
+dse_hold,lane_cycles_per_symbol,12290
+dse_hold,max_delays_ns,4.67817
+dse_hold,period_ns,0.678168
+dse_hold,power_mw,88.8294
+dse_hold,setup_slack_ns,0.027641
+dse_hold,synth_cells,63335
+dse_hold,timed_endpoints,50465
+dse_hold,wire_length_um,536321

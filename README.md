@@ -17,7 +17,7 @@ the picture was first drawn from (whole sign-off run of commit c5c2db8).
 
 ## Status
 
-Release 1.2 of the design is commit @REL@. Its function, layout and hand-off views are those of release 1.1:
+Release 1.2 of the design rearranges release 1.1. Its function, layout and hand-off views are those of release 1.1:
 release 1.0 with selection hold, CONTROL bit 1 (Interface Specification, section 4.5), made as a functional ECO
 on the routed release 1.0 layout. Release 1.2 arranges the repository as the requirements ask for an ECO. The
 checkout holds the frozen design, release 1.0, unchanged, and the selection hold stands in [eco/](eco) as
@@ -25,7 +25,14 @@ patches that make applies to a copy of the frozen sources. Each design has its o
 signoff/dse.toml for the frozen design and signoff/dse_hold.toml for the ECO, with the same locked limits, a
 frozen table against the frozen routed layout and targets of its own (Design Plan, section 11).
 
-@STATUS@
+The whole sign-off run of both configurations, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 09c31dd, gave **SIGNOFF PASS** for dse, the frozen design (28 passed), and for dse_hold, the ECO (30
+passed, the frozen check and the ECO's own targets among them), and the scan and target checks passed on both
+layouts. It renewed [runs/signoff.csv](runs/signoff.csv): the frozen design's rows equal release 1.0's record and
+the ECO's rows release 1.1's, figure for figure. The commits after 09c31dd add the H13 case and the strict
+sampling-edge sweeps to the bench patch, which passed sign-off's bench, mutants and coverage checks of dse_hold,
+and change the CI schedule and documents. The release run of the release commit follows (record in
+[runs/eco_patch.rst](runs/eco_patch.rst)). No row stands in signoff/pending.
 
 Release 1.0 is commit 172a439 and release 1.1 commit 76a725a, each signed off by its own release run
 ([runs/release.rst](runs/release.rst), [runs/release_1_1.rst](runs/release_1_1.rst)). In this checkout:
@@ -42,12 +49,41 @@ fixed or answered and covered as the Design Review, sections 4 to 6, lists.
 ## Targets and results
 
 The table gives each target of the specification against the measured result for the delivered design, the
-ECO (dse_hold). Figures marked S come from the release run of commit @REL@ on a clean checkout, and those
-marked C from the project's own checks that `make release` ran after it on the same layout. Timing figures are
+ECO (dse_hold). Figures marked S come from the whole run of commit 09c31dd on a clean checkout, and those marked C
+from the project's own checks that `make signoff` ran after it on the same layout. Timing figures are
 sign-off's, with extracted parasitics and 5% OCV, and paths through the SRAMs rest on their typical-only timing
 model, so they are estimates.
 
-@TABLE@
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, setup (func) | slack >= 0 at 678.168 ps | +27.6 ps | S, slack |
+| Hold at FF (func) | slack >= 0 | +3.9 ps | S, slack |
+| Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | S, slack |
+| Ring clock | 100 MHz, asynchronous | timed, crossings bounded | S, crossings and constrained |
+| Port budgets (pilot 300, kernel 340, estimate 270 ps, ring 4 ns) | met | met (slack above) | S, slack |
+| Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
+| Full scan, 16 chains within 5% | 5% | 736 to 745 flops (1.22%), all chains shift | C, check-scan |
+| Clock gating | throughout | 455 clock gates | final netlist of the frozen design (the ECO adds none) |
+| Outline 2:1, long edge south, 60% starting utilization | 60% | 59.8%, 254.34 x 127.17 um core | floorplan report |
+| Pins: buses south, ring, clocks, resets and scan west | no pins north or east | held by check-floorplan | CI |
+| Signal routing M2 to M7, M8 and M9 for power | M7 top signal layer | M7 | S, routing |
+| SLVT share of cells | at most 32% | 8.6% | C, check-targets |
+| Static IR drop per rail | at most 3% | 0.51% (3.55 mV), an estimate (SRAM power from the specification) | S, ir |
+| Power, sustained workload | | 88.8 mW, an estimate | S, power |
+| Port register skew | within 30 ps | 6.6 ps | S, clocks |
+| Update latency, last accumulation to first kernel beat | at most 26 cycles | 14 cycles | S, bench |
+| Lane-cycles per 1,024-pilot symbol | at most 12,400 | 2,458 x 5 = 12,290 | S, goals |
+| Placed instances | about 82,000 (corrected in the Design Plan, section 9.1) | 69,691 cells plus 4,820 taps | S, placement |
+| Testbench runs on RTL, synthesized and routed netlists | all pass | 12 of 12, gate-level 24 of 24 | S, bench and gatesim |
+| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | S, coverage |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | S, mutants |
+| Equivalence, RTL to synthesis to routed netlist | proved | proved, 1,482 of 11,798 registers of the RTL match on random cycles | S, equiv and rtl |
+| Hand-off views equal to a rebuild | equal | 5 of 5, and the frozen table | S, rebuilt |
+| Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 295 cells added, 219 removed, 0 resized, 0 moved, 971 nets rerouted | S, frozen |
+| ECO's own targets: cells moved, resized, added, nets rerouted | 0, 0, at most 590, at most 1,942 | 0, 0, 295, 971 | S, goals |
+| Selection hold | as the Interface Specification, section 4.5 | hold run passes on RTL and both netlists, fails on the release 1.0 RTL | S, bench and gatesim |
+| Frozen design (dse), release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 passed, every recorded figure equal to release 1.0's | S, dse |
+| ECO with hold clear against the frozen RTL | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |
 
 ## Build and test
 
@@ -62,12 +98,13 @@ lockstep run of the frozen and the patched RTL. The second builds the layouts: s
 design with its checksum, the ECO's synthesis and steps through routing and fill, the final files, views and
 frozen table, sign-off's early check on the ECO's placed design, the floorplan, scan shift and target checks,
 sign-off's routing, slack, rebuilt-view and frozen checks on the ECO's layout, and the equivalence proofs of both
-designs. @CITIME@
+designs. On a clean checkout of commit 930bfec it passed in 32 minutes on 15 cores with
+8 threads per tool, beside a whole sign-off run on another checkout.
 
 `make signoff` rebuilds both designs from a clean checkout to GDS and the hand-off views, runs the whole sign-off
 of both configurations, and then the project's scan and target checks on both layouts. `make release` does the
-same with the release bars, under which nothing may be open. They take about @SOTIME@ and most of the machine's
-memory, so they stay out of CI. The tools and the step each one runs are listed in
+same with the release bars, under which nothing may be open. The whole run of commit 09c31dd took 196 minutes
+with four sign-off jobs (`SIGNOFF_JOBS`), beside two CI runs for part of it, so both stay out of CI. The tools and the step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Hand-off views

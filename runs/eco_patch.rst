@@ -165,3 +165,30 @@ dse_hold passed with them (30 of 30 and 18 of 20 mutants, 99.3% of lines, 99.0% 
 runs rest on the release run. The lockstep run is one stimulus in functional mode, and is no proof that the
 ECO equals release 1.0 with hold clear. Each run otherwise leaves out what the whole runs of release 1.1 left out
 (Whole Sign-off Runs, sections 5 and 6).
+
+7. Release run
+==============
+
+``make release THREADS=8 SIGNOFF_JOBS=8`` ran on a clean checkout of commit 8c5c887, the release commit, alone
+on the machine, and took 46 minutes. It built both designs, ran the whole sign-off of each configuration with
+the release bars, then the scan and target checks on both layouts.
+
+::
+
+   SIGNOFF PASS dse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 173 s
+           note: placement: frozen.except allows 219 changes
+   PASS  bench        16 of 16 items passed, 670 s
+   PASS  gatesim      24 of 24 items passed, 1024 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dse_hold: 31 passed; not applicable: antenna, levels, faults
+   SCAN PASS: 16 chains
+   targets: all pass
+
+The lines above the dse_hold verdict are that configuration's. Its figures were setup slack +27.6 ps, hold
+slack +3.9 ps, 63,335 synthesized cells and 88.8 mW, and its record check found every figure equal to the
+recorded ones. The release run included the H13 case and the strict sweeps, so their gate-level runs, which
+section 6 left to it, passed there (gatesim 24 of 24). Mutant survivors were 93 and 103 alone, as before.
+
+``.ci/run`` then passed on a clean checkout of commit 8c5c887 in 12 minutes, alone on the machine.

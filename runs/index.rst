@@ -66,6 +66,8 @@ whole_c5c2db8  c5c2db8   every check, --record                 SIGNOFF PASS, 30 
 release_1_1    76a725a   every check, --release                SIGNOFF PASS, 31 pass               93 min
 whole_09c31dd  09c31dd   every check of dse and dse_hold,      SIGNOFF PASS, 28 and 30 pass        196 min
                          --record
+release_1_2    8c5c887   every check of dse and dse_hold,      SIGNOFF PASS, 29 and 31 pass        46 min
+                         --release
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -82,5 +84,6 @@ bench_build.rst         testbench build time in CI                          ci3,
 hold_run.rst            hold run: sampling edges, release 1.0 RTL, probes   bench_11, probes M1 to M5
 eco.rst                 functional ECO of release 1.1 on release 1.0        whole_c5c2db8
 eco_patch.rst           release 1.2: the ECO kept as patches, K1 and K2     whole_09c31dd, ci_12eba68,
-                        failures, CI schedule                               ci_930bfec
+                        failures, CI schedule                               ci_930bfec, release_1_2,
+                                                                            ci_8c5c887
 ======================  ==================================================  ============================

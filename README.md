@@ -25,14 +25,14 @@ patches that make applies to a copy of the frozen sources. Each design has its o
 signoff/dse.toml for the frozen design and signoff/dse_hold.toml for the ECO, with the same locked limits, a
 frozen table against the frozen routed layout and targets of its own (Design Plan, section 11).
 
-The whole sign-off run of both configurations, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 09c31dd, gave **SIGNOFF PASS** for dse, the frozen design (28 passed), and for dse_hold, the ECO (30
-passed, the frozen check and the ECO's own targets among them), and the scan and target checks passed on both
-layouts. It renewed [runs/signoff.csv](runs/signoff.csv): the frozen design's rows equal release 1.0's record and
-the ECO's rows release 1.1's, figure for figure. The commits after 09c31dd add the H13 case and the strict
-sampling-edge sweeps to the bench patch, which passed sign-off's bench, mutants and coverage checks of dse_hold,
-and change the CI schedule and documents. The release run of the release commit follows (record in
-[runs/eco_patch.rst](runs/eco_patch.rst)). No row stands in signoff/pending.
+Release 1.2 is commit 8c5c887. Its release run, `make release THREADS=8 SIGNOFF_JOBS=8` on a clean checkout of
+that commit, gave **SIGNOFF PASS** for dse, the frozen design (29 passed), and **SIGNOFF PASS** for dse_hold, the
+ECO (31 passed, the frozen check, the rebuilt views, the record and the ECO's own targets among them), and the
+scan and target checks passed on both layouts (SCAN PASS, 16 chains; targets: all pass). It took 46 minutes.
+The whole run with `--record` on a clean checkout of commit 09c31dd had given SIGNOFF PASS for both (28 and 30
+passed) and renewed [runs/signoff.csv](runs/signoff.csv): the frozen design's rows equal release 1.0's record and
+the ECO's rows release 1.1's, figure for figure; the release run's record check passed against them. Records are
+in [runs/eco_patch.rst](runs/eco_patch.rst). No row stands in signoff/pending.
 
 Release 1.0 is commit 172a439 and release 1.1 commit 76a725a, each signed off by its own release run
 ([runs/release.rst](runs/release.rst), [runs/release_1_1.rst](runs/release_1_1.rst)). In this checkout:
@@ -49,8 +49,9 @@ fixed or answered and covered as the Design Review, sections 4 to 6, lists.
 ## Targets and results
 
 The table gives each target of the specification against the measured result for the delivered design, the
-ECO (dse_hold). Figures marked S come from the whole run of commit 09c31dd on a clean checkout, and those marked C
-from the project's own checks that `make signoff` ran after it on the same layout. Timing figures are
+ECO (dse_hold). Figures marked S come from the release run of commit 8c5c887 on a clean checkout (its record check
+found them equal to the recorded figures of the whole run of commit 09c31dd), and those marked C from the project's
+own checks that `make release` ran after it on the same layout. Timing figures are
 sign-off's, with extracted parasitics and 5% OCV, and paths through the SRAMs rest on their typical-only timing
 model, so they are estimates.
 
@@ -82,7 +83,7 @@ model, so they are estimates.
 | Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 295 cells added, 219 removed, 0 resized, 0 moved, 971 nets rerouted | S, frozen |
 | ECO's own targets: cells moved, resized, added, nets rerouted | 0, 0, at most 590, at most 1,942 | 0, 0, 295, 971 | S, goals |
 | Selection hold | as the Interface Specification, section 4.5 | hold run passes on RTL and both netlists, fails on the release 1.0 RTL | S, bench and gatesim |
-| Frozen design (dse), release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 passed, every recorded figure equal to release 1.0's | S, dse |
+| Frozen design (dse), release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 29 passed in the release run, every recorded figure equal to release 1.0's | S, dse |
 | ECO with hold clear against the frozen RTL | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |
 
 ## Build and test
@@ -98,12 +99,13 @@ lockstep run of the frozen and the patched RTL. The second builds the layouts: s
 design with its checksum, the ECO's synthesis and steps through routing and fill, the final files, views and
 frozen table, sign-off's early check on the ECO's placed design, the floorplan, scan shift and target checks,
 sign-off's routing, slack, rebuilt-view and frozen checks on the ECO's layout, and the equivalence proofs of both
-designs. On a clean checkout of commit 930bfec it passed in 32 minutes on 15 cores with
-8 threads per tool, beside a whole sign-off run on another checkout.
+designs. On a clean checkout of commit 8c5c887 it passed in 12 minutes on 15 cores with 8 threads per tool,
+alone on the machine (32 minutes for commit 930bfec beside a whole sign-off run).
 
 `make signoff` rebuilds both designs from a clean checkout to GDS and the hand-off views, runs the whole sign-off
 of both configurations, and then the project's scan and target checks on both layouts. `make release` does the
-same with the release bars, under which nothing may be open. The whole run of commit 09c31dd took 196 minutes
+same with the release bars, under which nothing may be open; the release run of commit 8c5c887 took 46 minutes
+with eight sign-off jobs, alone on the machine. The whole run of commit 09c31dd took 196 minutes
 with four sign-off jobs (`SIGNOFF_JOBS`), beside two CI runs for part of it, so both stay out of CI. The tools and the step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 

@@ -36,6 +36,9 @@ PNR_HOOK_REPORT    = tools/hooks/place_report.tcl
 PNR_HOOK_CTS       =
 PNR_HOOK_FINAL     = tools/hooks/final_wiring.tcl
 
+# Timing of the grade's steps as the sign-off timer reads it
+PNR_HOOK_TIMING    = tools/hooks/table_timing.tcl
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
@@ -52,4 +55,4 @@ SIM_RTL            = poppy sim --timescale 1ns/1ps --top $(1) $(2)
 EQUIV              = eqcheck --config
 EQUIV_VERSION      = eqcheck --version
 
-export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_REPORT PNR_HOOK_CTS PNR_HOOK_FINAL
+export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_REPORT PNR_HOOK_CTS PNR_HOOK_FINAL PNR_HOOK_TIMING

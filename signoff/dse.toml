@@ -5,7 +5,7 @@
 
 # The frozen design is release 1.0, built from the checkout. The delivered
 # design, with the selection-hold ECO, is signed off by dse_hold.toml.
-include = ["signoff/dse.limits.toml", "signoff/dse_block.toml"]
+include = ["signoff/dse.limits.toml", "signoff/dse_modes.toml", "signoff/dse_block.toml"]
 design  = "design.json"
 
 [vars]

@@ -1,21 +1,10 @@
 # ------------------------------------------------------------------------------
 # dse_block.toml
-# Modes, budgets, scan and crossings of the estimator
+# Budgets, scan and crossings of the estimator
 # ------------------------------------------------------------------------------
-# Included by the configurations of the frozen design and of the ECO, which
-# share the ports, modes, macros and clocking.
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+# Included by the configurations of the frozen design, of the ECO and of the
+# 1597.44 MHz grade, which share the ports, macros and clocking. Each names
+# its own modes.
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's

@@ -6,7 +6,7 @@
 # The ECO's design description names the patched copy's files (make
 # eco-source). Its frozen table is generated (make frozen-update).
 name    = "dse_hold"
-include = ["signoff/dse.limits.toml", "signoff/dse_block.toml", "signoff/dse_hold_frozen.toml"]
+include = ["signoff/dse.limits.toml", "signoff/dse_modes.toml", "signoff/dse_block.toml", "signoff/dse_hold_frozen.toml"]
 design  = "build/eco/design.json"
 
 [vars]

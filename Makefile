@@ -87,6 +87,8 @@ include flow/base.mk
 include eco/eco.mk
 include eco/lockstep.mk
 include flow/eco.mk
+include flow/grade.mk
+include checks/gds.mk
 include checks/checks.mk
 include tests/ring_pair/ring_pair.mk
 
@@ -96,24 +98,28 @@ include tests/ring_pair/ring_pair.mk
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-# Two designs are built and judged. The frozen design (release 1.0) is built
-# from the checkout and must give the released layout. The delivered design is
-# the selection-hold ECO on that layout, made from the patched copy of the
-# frozen sources (eco/). After the copy is made, the checks of the sources run
-# beside the builds of both layouts, and then the checks of the layouts and
-# the equivalence proofs run side by side. Each group runs in order, leaves its
-# logs under build/ and stops the run on a failure.
+# Two designs and a speed grade are built and judged. The frozen design
+# (release 1.0) is built from the checkout and must give the released layout.
+# The delivered design is the selection-hold ECO on that layout, made from the
+# patched copy of the frozen sources (eco/). The 1597.44 MHz grade is a new
+# layout of the delivered design's netlist at the grade's constraints. After
+# the copy is made, the checks of the sources run beside the builds, and then
+# the checks of the layouts and the equivalence proofs run side by side. Each
+# group runs in order, leaves its logs under build/ and stops the run on a
+# failure.
 CI_SOURCES := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep
-CI_BUILD   := synth base eco-synth eco-final eco-views frozen
-CI_PLACED  := hold-early hold-check-floorplan hold-check-scan hold-check-targets
+CI_BUILD   := synth base eco-synth eco-final eco-views frozen grade-layout grade-views grade-source
+CI_PLACED  := hold-early hold-check-floorplan hold-check-scan hold-check-targets \
+              grade-early grade-check-floorplan grade-check-scan grade-check-targets
 CI_ROUTED  := hold-routed
-CI_PROOFS  := equiv hold-equiv
+CI_GRADE   := grade-routed
+CI_PROOFS  := equiv hold-equiv grade-equiv
 
-.PHONY: ci-sources ci-build ci-placed ci-routed ci-proofs
+.PHONY: ci-sources ci-build ci-placed ci-routed ci-grade ci-proofs
 
 ci: versions eco-source
 	$(MAKE) --no-print-directory -j 2 ci-sources ci-build
-	$(MAKE) --no-print-directory -j 3 ci-placed ci-routed ci-proofs
+	$(MAKE) --no-print-directory -j 4 ci-placed ci-routed ci-grade ci-proofs
 
 ci-sources:
 	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
@@ -127,24 +133,40 @@ ci-placed:
 ci-routed:
 	$(MAKE) --no-print-directory -j 1 $(CI_ROUTED)
 
+ci-grade:
+	$(MAKE) --no-print-directory -j 1 $(CI_GRADE)
+
 ci-proofs:
 	$(MAKE) --no-print-directory -j 1 $(CI_PROOFS)
 
-# The whole sign-off runs of both designs, then the scan and target checks on
-# both layouts. They take about three hours and most of the machine's memory,
-# so they stay out of CI. SIGNOFF_FLAGS=--record renews the run record. Every
-# step runs, and the target fails at the end if any of them failed.
-# SIGNOFF_JOBS=8 suits a machine with nothing else running; a whole run took
-# up to 17 GB with 4.
+# The whole sign-off runs of both designs and of the speed grade, then the
+# scan and target checks on the three layouts. They take about three hours
+# and most of the machine's memory, so they stay out of CI.
+# SIGNOFF_FLAGS=--record renews the run record. Every step runs, and the
+# target fails at the end if any of them failed. SIGNOFF_JOBS=8 suits a
+# machine with nothing else running; a whole run took up to 17 GB with 4.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 
-signoff: base eco-gds eco-views frozen eco-source
+# While a row of the grade stands in a pending list, the release bars would
+# fail it on that row alone. The grade then runs without them, may end SIGNOFF
+# OPEN, and is reported as not signed off.
+GRADE_NAME    := $(DESIGN)_1597
+GRADE_PENDING  = $(shell cat signoff/pending tb/pending 2> /dev/null | grep -c '^$(GRADE_NAME):')
+
+signoff: base eco-gds eco-views frozen eco-source grade-gds grade-views grade-source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(HOLD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	if [ "$(GRADE_PENDING)" -gt 0 ]; then \
+	    signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(filter-out --release,$(SIGNOFF_FLAGS)) || status=1; \
+	    echo "$(GRADE_NAME) is not signed off: $(GRADE_PENDING) of its rows stand in the pending lists"; \
+	else \
+	    signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory check-scan check-targets || status=1; \
 	$(MAKE) --no-print-directory hold-check-scan hold-check-targets || status=1; \
+	$(MAKE) --no-print-directory grade-check-scan grade-check-targets || status=1; \
 	exit $$status
 
 # The release run: the whole runs with the release bars, on a clean checkout,
@@ -282,4 +304,4 @@ check-floorplan: $(PLACED_DEF)
 	$(PNR) -log $(CHECKS_DIR)/check_floorplan.log checks/floorplan.tcl
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(ECO_BUILD) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(BUILD)/signoff

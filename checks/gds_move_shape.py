@@ -10,13 +10,7 @@ import sys
 
 import klayout.db as db
 
-
-def layer_key(text):
-    layer, _, datatype = text.partition("/")
-    try:
-        return int(layer), int(datatype or 0)
-    except ValueError:
-        raise argparse.ArgumentTypeError(f"not a LAYER/DATATYPE pair: {text}")
+from gds_layers import layer_key
 
 
 def arguments():

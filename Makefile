@@ -107,19 +107,25 @@ include tests/ring_pair/ring_pair.mk
 # the checks of the layouts and the equivalence proofs run side by side. Each
 # group runs in order, leaves its logs under build/ and stops the run on a
 # failure.
-CI_SOURCES := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep
-CI_BUILD   := synth base eco-synth eco-final eco-views frozen grade-layout grade-views grade-source
-CI_PLACED  := hold-early hold-check-floorplan hold-check-scan hold-check-targets \
-              grade-early grade-check-floorplan grade-check-scan grade-check-targets
-CI_ROUTED  := hold-routed
-CI_GRADE   := grade-routed
-CI_PROOFS  := equiv hold-equiv grade-equiv
+CI_SOURCES      := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep
+CI_BUILD        := base eco-final eco-views frozen
+CI_GRADE_BUILD  := grade-layout grade-views grade-source
+CI_PLACED       := hold-early hold-check-floorplan hold-check-scan hold-check-targets
+CI_GRADE_PLACED := grade-early grade-check-floorplan grade-check-scan grade-check-targets
+CI_ROUTED       := hold-routed
+CI_GRADE_ROUTED := grade-routed
+CI_PROOFS       := equiv hold-equiv grade-equiv
 
-.PHONY: ci-sources ci-build ci-placed ci-routed ci-grade ci-proofs
+CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs
 
+.PHONY: $(CI_GROUPS)
+
+# Both netlists are made first, so that the layouts of the ECO and of the
+# grade, which share the ECO's netlist, can then run side by side.
 ci: versions eco-source
-	$(MAKE) --no-print-directory -j 2 ci-sources ci-build
-	$(MAKE) --no-print-directory -j 4 ci-placed ci-routed ci-grade ci-proofs
+	$(MAKE) --no-print-directory -j 1 synth eco-synth
+	$(MAKE) --no-print-directory -j 3 ci-sources ci-build ci-grade-build
+	$(MAKE) --no-print-directory -j 5 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs
 
 ci-sources:
 	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
@@ -127,14 +133,20 @@ ci-sources:
 ci-build:
 	$(MAKE) --no-print-directory -j 1 $(CI_BUILD)
 
+ci-grade-build:
+	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_BUILD)
+
 ci-placed:
 	$(MAKE) --no-print-directory -j 1 $(CI_PLACED)
+
+ci-grade-placed:
+	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_PLACED)
 
 ci-routed:
 	$(MAKE) --no-print-directory -j 1 $(CI_ROUTED)
 
-ci-grade:
-	$(MAKE) --no-print-directory -j 1 $(CI_GRADE)
+ci-grade-routed:
+	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_ROUTED)
 
 ci-proofs:
 	$(MAKE) --no-print-directory -j 1 $(CI_PROOFS)

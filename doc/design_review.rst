@@ -29,6 +29,8 @@ The review of its plan gave five cases, H1 to H5. A second review of release 1.1
 Specification and section 10 of the Design Plan, gave ten more, H6 to H15 (section 5).
 Release 1.2 keeps release 1.0 in the checkout as the frozen design and applies the selection hold to a copy as
 patches (Design Plan, section 11). The review of that arrangement gave four cases, K1 to K4 (section 6).
+Release 1.3 adds a 1597.44 MHz grade of the delivered design (Design Plan, section 12). The review of its plan
+gave five cases, L1 to L5 (section 7).
 
 2. Findings
 ===========
@@ -426,7 +428,59 @@ The lock check passes with a configuration named ``dse_hold`` that includes the 
 the patched copy's files, and its ceilings on added cells and rerouted nets are regression bounds on the same
 ECO, not limits of the specification.
 
-7. Checked and found sound
+7. Review of release 1.3
+========================
+
+The plan of the 1597.44 MHz grade was read with the delivered design's records, the kit's Liberty and LEF files
+and the sign-off command's help. Five cases were found and fixed in the plan before the work started.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+L1    A short path (flop, BUFx2, AO22x1, flop)  medium    The swap step times hold at SS and    the grade's slack
+      has hold slack +9 ps at FF and +11 ps               FF in both modes after every batch,   check at both corners
+      at SS, and both gates lie on a failing              and every swapped cell on a path      in both modes
+      setup path. After the swap to SLVT it               below the 2 ps margin goes back to
+      keeps +4.0 ps at FF, which a check at FF            LVT for good.
+      alone accepts, and falls to -1.2 ps at
+      SS. The first attempt adds no cells, so
+      no hold buffer could mend it.
+
+L2    The third attempt ends at -6 ps and a     medium    While a ``dse_1597:`` row stands,     make release
+      ``dse_1597:slack`` row stands. Under the            ``make signoff`` and ``make
+      release bars a listed item fails, so              release`` run the grade without the
+      ``make release`` fails although                     bars, accept SIGNOFF OPEN and print
+      ``dse`` and ``dse_hold`` pass.                      that the grade is not signed off.
+
+L3    Cells moved by sizing, or the whole       low       The second attempt lists its moved    the grade's frozen
+      placement of a new layout, fail the                 cells (build/grade/flow/moved.txt);   check
+      frozen placement item even with timing              the third keeps ports, pins, pin
+      met.                                                order and outline, with the reason
+                                                          written in signoff/dse_1597.toml.
+
+L4    A locked pending row ``*`` lets a         low       The locked pending list is the        the lock check in CI
+      ``dse_hold:`` row stand after a shared              single row ``dse_1597:*``.
+      file breaks a check of the delivered
+      design, with lock and CI passing.
+
+L5    The grade's constraints keep the five     low       constraints/func_1597.sdc derives     the exceptions and
+      ``set_max_delay`` bounds of 678.168 ps.             every such bound from its period,     constrained checks,
+      A path of up to 378 ps from ``rst_n``               and the grade's description fails     the views' read-back
+      to ``pilot_ready`` would pass at 626                if that period differs from the
+      ps, against the integration notes.                  limits'.
+====  ========================================  ========  ====================================  ======================
+
+The lock check was seen to fail on a scratch ``dse_hold:slack`` row in signoff/pending (``fail pending: 1 pending
+rows are not on the locked list``) and to pass on a ``dse_1597:slack`` row. The count of grade rows by which make
+chooses the run of L2 read 1 with such a row and 0 without it. No release run had a grade row, so the branch
+without the bars has not run whole. In the grade's layout the path from ``rst_n`` to ``pilot_ready`` has 137.5
+ps of slack against its bound of one period less the port budget.
+
+Two of the plan's readings did not hold. The ``kern_ready`` input paths, found sound, failed at the start by
+11.6 ps, and the first two attempts could not close them (Runs, the grade's record). The layout tool's timing
+read the start 20 ps worse than sign-off's until gate inputs were timed one at a time.
+
+8. Checked and found sound
 ==========================
 
 The first check recomputed the following and found them sound: the stage budget at SS, clock-gate enables
@@ -447,3 +501,8 @@ multiplexer in place of a second clock gate.
 The review of release 1.2 found these sound: the ECO steps of release 1.1 unchanged in function, the frozen table
 against the frozen design's routed DEF, the rows of the hand-off views in the ECO's configuration, and both
 configurations in one release run.
+
+The review of release 1.3 found these sound: the slack arithmetic (52.2 ps lost), the scaled SRAM power, the
+period against its rounding, the equal footprints and pins of L and SL cells, whose GDS differ only in the
+threshold-voltage implants, the SLVT room up to 32%, the SRAM input paths, the clock insertion check, scan
+shift, the abstract, and the latency and lane-cycle goals.

@@ -434,3 +434,39 @@ The following was not checked:
 * Scan capture (``test_mode`` high with ``scan_en`` low) has no constraints and was not timed, and the changes
   of ``scan_en`` and ``test_mode`` between modes were not timed.
 * The IR drop of the chip's grid up to the block's M9 pins.
+
+12. Speed grades
+================
+
+The block comes in two grades of one design. The standard grade runs ``clk`` at 1474.56 MHz (678.168 ps) and is
+the delivered layout of release 1.2. The 1597.44 MHz grade runs it at 626.001 ps and is a layout of its own,
+placed and routed from the same netlist, floorplan, pins and pin order. Both have the same function, ports,
+outline, pin order and abstract, so a chip can take either into the same place. The files of each grade are
+given below.
+
+==========================  ==================================  ==================================
+View                        Standard grade (1474.56 MHz)        1597.44 MHz grade
+==========================  ==================================  ==================================
+Abstract (LEF)              views/dse.lef                       views/dse.lef (equal to the
+                                                                grade's own abstract)
+Timing model, SS            views/dse_slow.lib                  views/1597/dse_slow.lib
+Timing model, FF            views/dse_fast.lib                  views/1597/dse_fast.lib
+Constraints, functional     views/dse_func.sdc                  views/1597/dse_func.sdc
+Constraints, scan shift     views/dse_shift.sdc                 views/1597/dse_shift.sdc
+Layout (GDS)                build/eco/flow/6_final.gds          build/grade/layout/6_final.gds
+Netlist                     build/eco/flow/6_final.v            build/grade/layout/6_final.v
+Parasitics                  build/eco/flow/6_final.spef         build/grade/layout/6_final.spef
+==========================  ==================================  ==================================
+
+The timing models of both grades name their library ``dse_slow`` or ``dse_fast`` and their cell ``dse``, so a
+chip loads the models of one grade only. They are told apart by their folder and by the functional
+constraints, whose ``create_clock`` of ``clk`` gives 678.168 or 626.001 ps. A GDS, netlist and SPEF belong to the
+grade whose models were loaded, because the two layouts place and route the cells differently.
+
+The grade's clock tree is its own. In the sessions that wrote its timing models, the mean register arrival of
+``clk`` is 203.0 ps at SS and 136.1 ps at FF, and that of ``ring_clk`` 211.7 and 138.4 ps, against 271.4,
+170.4, 267.4 and 165.5 ps in the standard grade (section 5.2). A chip tree balanced for one grade therefore
+misplaces the other's port registers by up to 68 ps. Its scan chains are stitched by the same rule but hold other flops, and the scan
+shift check of ``make grade-check-scan`` traces them in its final netlist.
+
+The figures of the sections before this one belong to the standard grade.

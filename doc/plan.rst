@@ -814,8 +814,9 @@ scan chain report equal byte for byte to those of release 1.1. The SHA-256 of th
 ----------------------------
 
 Each design has its own sign-off configuration. Both include the same locked limits file
-(signoff/dse.limits.toml) and signoff/dse_block.toml, which holds the modes, port budgets, macros, scan, resets
-and crossings that the two designs share. They differ in the items below.
+(signoff/dse.limits.toml), signoff/dse_modes.toml, which names the two modes and their constraints, and
+signoff/dse_block.toml, which holds the port budgets, macros, scan, resets and crossings that the two designs
+share with the grade of section 12. They differ in the items below.
 
 ====================  ===================================  =====================================================
 Item                  dse (signoff/dse.toml)               dse_hold (signoff/dse_hold.toml)
@@ -911,3 +912,95 @@ and the CI of release 1.1 took 41.
 ``make signoff`` runs both configurations whole, and then the scan and target checks on both layouts.
 ``make release`` does the same with the release bars. Release 1.2 is signed off when both configurations give SIGNOFF
 PASS in one release run on a clean checkout, the frozen check included, and the scan and target checks pass.
+
+12. Release 1.3: the 1597.44 MHz grade
+======================================
+
+12.1 Grade
+----------
+
+Release 1.3 adds a faster speed grade of the delivered design for a chip whose modem clock is 52 times the
+30.72 MHz sample rate, 1597.44 MHz (626.001 ps). The function, the RTL, the tests, the outline, the pins and the
+pin order are those of release 1.2, and the standard grade at 1474.56 MHz stays as it is. The grade has its own
+layout, configuration and views, under the names below.
+
+====================  ==============================================================================
+Item                  Name
+====================  ==============================================================================
+Configuration         signoff/dse_1597.toml, name ``dse_1597``, with the locked signoff/dse_1597.limits.toml
+Functional SDC        constraints/func_1597.sdc, equal to constraints/func.sdc but for the period, with
+                      every bound of one core period derived from it
+Shift SDC             constraints/shift.sdc
+Design description    build/grade/design.json, the delivered design's with ``clk`` at 626.001 ps
+Layout                build/grade/layout
+Hand-off views        views/1597, with the abstract of views/dse.lef
+Pending key           ``dse_1597:``
+====================  ==============================================================================
+
+12.2 Timing budget
+------------------
+
+The stage budget of section 7.1 at the grade's period is derived below.
+
+============================================  ==========
+Item                                          ps
+============================================  ==========
+Period                                        626
+Clock to output, LVT scan flop (about)        -72
+Setup (about)                                 -25
+Setup uncertainty                             -20
+Remaining                                     509
+5% derate on data and clock paths (about)     -37
+Logic and wire                                472
+============================================  ==========
+
+The port budgets stay in picoseconds, since they are set by the neighbours, so each port path loses the whole
+52.2 ps from its inside share. The inside shares of section 7.3 become those below.
+
+==============================================  ====  ========  ==========  =========
+Ports                                           Dir   Outside   Standard    Grade
+==============================================  ====  ========  ==========  =========
+pilot_valid, pilot_first, pilot_data            in    300       333         281
+pilot_ready                                     out   300       286         234
+est_valid, est_data                             out   270       316         264
+kern_valid, kern_first, kern_last, kern_data    out   340       246         194
+kern_ready                                      in    340       293         241
+==============================================  ====  ========  ==========  =========
+
+12.3 Attempts
+-------------
+
+The grade was sought in three attempts, each judged by sign-off before the next (Runs, the grade's record).
+The first swapped LVT cells of failing paths to SLVT on the delivered layout, with hold timed at SS and FF in
+both modes after every batch. It moved nothing, and its GDS differed from the delivered one in the
+threshold-voltage implants alone, but the ``kern_ready`` fan-out stayed 7.1 ps short. The second sized the cells
+of those paths on top of it and ended 1.3 ps short. The third is a new layout of the delivered design's netlist
+by the frozen flow at the grade's constraints, from the same floorplan script, outline, pins and grid. The
+frozen stage scripts run unchanged in build/grade/layout, and the only other difference is the timing hook of
+the placement, clock tree and routing stages (tools/README.rst). It met setup with 19.8 ps to spare and is the
+grade.
+
+12.4 Sign-off
+-------------
+
+The grade's configuration differs from that of the delivered design in the items below.
+
+====================  ==========================================================================================
+Item                  dse_1597 (signoff/dse_1597.toml)
+====================  ==========================================================================================
+Limits                signoff/dse_1597.limits.toml: ``clk`` at 626.001 ps, SRAM power at full rate 2.167 and
+                      3.792 mW, all else as signoff/dse.limits.toml
+Modes                 func with constraints/func_1597.sdc, shift with constraints/shift.sdc
+Synthesized netlist   build/eco/synth/dse.v, the delivered design's
+Layout                build/grade/layout/6_final.def and .gds
+[frozen] table        against build/eco/flow/6_final.def: ports, pins, pin order and outline, because the
+                      placement and wiring of a new layout are its own (Design Review, L3)
+Rebuilt files         views/1597/dse_slow.lib, dse_fast.lib, dse_func.sdc, dse_shift.sdc, and views/dse.lef
+                      against the grade's abstract
+====================  ==========================================================================================
+
+``make signoff`` and ``make release`` run ``dse``, ``dse_hold`` and ``dse_1597`` whole, and then the scan and
+target checks on the three layouts. While a ``dse_1597:`` row stands in a pending list, they run the grade
+without the release bars and print that it is not signed off (Design Review, L2). CI builds the grade's layout
+and views and runs its early, floorplan, scan, target, routed (routing, slack, rebuilt views and frozen) and
+equivalence checks.

@@ -29,12 +29,18 @@ ci1           2026-12-21  5       GDS         +24.2   0         +4.8   0        
 c1a           2026-12-21  5       GDS         +23.2   0         +5.3   0         0    11,106     signoff.rst
 run1_59fa58d  2026-12-21  5       GDS         +27.6   0         +3.9   0         0    11,072     signoff.rst
 eco_c5c2db8   2026-12-21  5       GDS         +27.6   0         +3.9   0         0    11,081     eco.rst
+grade_start   2026-12-22  5       GDS         -24.5   -2,260.0  +3.9   0         0    11,081     grade_1597.rst
+grade_swap    2026-12-22  5       GDS         -7.1    -20.1     +3.9   0         0    11,081     grade_1597.rst
+grade_size    2026-12-22  5       GDS         -1.3    -1.3      n/a    0         0    n/a        grade_1597.rst
+grade_layout  2026-12-22  5       GDS         +19.8   0         +2.7   0         0    11,107     grade_1597.rst
 ============  ==========  ======  ==========  ======  ========  =====  ========  ===  =========  ======================
 
 Placed runs are timed with ideal clocks on a fresh global route, and their hold is not a sign-off figure.
 Runs ci1 and run1_59fa58d are clean checkouts of commits 9c6d533 and 59fa58d rebuilt by the Makefile, and
 c1a is the layout of commit 6b193fc (the first C1 fix), all three timed by sign-off. Run eco_c5c2db8 is the
-release 1.1 ECO on the rebuilt release 1.0 layout, from a clean checkout of commit c5c2db8, timed by sign-off. The other routed runs
+release 1.1 ECO on the rebuilt release 1.0 layout, from a clean checkout of commit c5c2db8, timed by sign-off.
+The grade_ runs are the 1597.44 MHz grade's start and its three attempts, timed by sign-off at 626.001 ps; the
+second attempt's hold and area were not taken. The other routed runs
 are timed on the flow's own extraction after the ECO, and their hold is the worst of func and shift
 at SS and FF. Router DRC counts start with detailed routing. Area is standard-cell area without macros, taps
 and fill, taken from the synthesized netlist for placed runs and from the final database for routed runs.
@@ -68,6 +74,11 @@ whole_09c31dd  09c31dd   every check of dse and dse_hold,      SIGNOFF PASS, 28 
                          --record
 release_1_2    8c5c887   every check of dse and dse_hold,      SIGNOFF PASS, 29 and 31 pass        46 min
                          --release
+grade_start    start     slack, at 626.001 ps                  slack fails, -24.5 ps               13 min
+grade_swap     swap      routing, slack, rebuilt, frozen,      slack fails, -7.1 ps; goals of      16 min
+                         goals                                 the limits not measured
+grade_size     size      slack                                 slack fails, -1.3 ps                14 min
+whole_1597     layout    every check of dse_1597               30 pass, record has no row          45 min
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -86,4 +97,6 @@ eco.rst                 functional ECO of release 1.1 on release 1.0        whol
 eco_patch.rst           release 1.2: the ECO kept as patches, K1 and K2     whole_09c31dd, ci_12eba68,
                         failures, CI schedule                               ci_930bfec, release_1_2,
                                                                             ci_8c5c887
+grade_1597.rst          release 1.3: the 1597.44 MHz grade, its start by    grade_start, grade_swap,
+                        class, three attempts, GDS layer comparison         grade_size, whole_1597
 ======================  ==================================================  ============================

@@ -61,9 +61,6 @@ foreach inst [$block getInsts] {
 set_dont_touch $held
 puts $report "[llength $ends] failing paths, [dict size $open_cells] cells open to sizing"
 
-if {[info exists ::env(PNR_HOOK_SIZE)] && $::env(PNR_HOOK_SIZE) ne ""} {
-    source $::env(PNR_HOOK_SIZE)
-}
 repair_timing -setup -sequence size -setup_margin $size_setup_margin -skip_last_gasp
 unset_dont_touch $held
 

@@ -124,7 +124,7 @@ set by_scene [dict create]
 dict for {name scene} $refused {
     dict incr by_scene $scene
 }
-puts $report "Refused for hold by scene: $by_scene"
+puts $report "Refused for hold by scene: [expr {[dict size $by_scene] ? $by_scene : "none"}]"
 close $report
 
 set stream [open $grade_dir/swapped.txt w]

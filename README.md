@@ -17,22 +17,28 @@ the picture was first drawn from (whole sign-off run of commit c5c2db8).
 
 ## Status
 
-Release 1.2 of the design rearranges release 1.1. Its function, layout and hand-off views are those of release 1.1:
-release 1.0 with selection hold, CONTROL bit 1 (Interface Specification, section 4.5), made as a functional ECO
-on the routed release 1.0 layout. Release 1.2 arranges the repository as the requirements ask for an ECO. The
-checkout holds the frozen design, release 1.0, unchanged, and the selection hold stands in [eco/](eco) as
-patches that make applies to a copy of the frozen sources. Each design has its own sign-off configuration:
-signoff/dse.toml for the frozen design and signoff/dse_hold.toml for the ECO, with the same locked limits, a
-frozen table against the frozen routed layout and targets of its own (Design Plan, section 11).
+Release 1.3 adds a 1597.44 MHz speed grade of the delivered design, `dse_1597`, for a chip whose modem clock is
+52 times the sample rate (626.001 ps). Its function, RTL, tests, outline, pins, pin order and abstract are those
+of release 1.2, and the standard grade at 1474.56 MHz, `dse_hold`, stays the delivered layout of release 1.2,
+unchanged. The grade is a layout of its own under build/grade/layout, with its own configuration
+(signoff/dse_1597.toml), functional constraints (constraints/func_1597.sdc) and views (views/1597). It was
+sought in three attempts, each judged by sign-off (Design Plan, section 12; [runs/grade_1597.rst](runs/grade_1597.rst)):
 
-Release 1.2 is commit 8c5c887. Its release run, `make release THREADS=8 SIGNOFF_JOBS=8` on a clean checkout of
-that commit, gave **SIGNOFF PASS** for dse, the frozen design (29 passed), and **SIGNOFF PASS** for dse_hold, the
-ECO (31 passed, the frozen check, the rebuilt views, the record and the ECO's own targets among them), and the
-scan and target checks passed on both layouts (SCAN PASS, 16 chains; targets: all pass). It took 46 minutes.
-The whole run with `--record` on a clean checkout of commit 09c31dd had given SIGNOFF PASS for both (28 and 30
-passed) and renewed [runs/signoff.csv](runs/signoff.csv): the frozen design's rows equal release 1.0's record and
-the ECO's rows release 1.1's, figure for figure; the release run's record check passed against them. Records are
-in [runs/eco_patch.rst](runs/eco_patch.rst). No row stands in signoff/pending.
+| Attempt | Change | Setup slack at SS (sign-off) |
+|---|---|---|
+| start | the delivered layout at 626.001 ps | -24.5 ps, 368 endpoints |
+| 1 | 524 LVT cells of failing paths to SLVT, hold timed at SS and FF after every batch; GDS differs in the implants alone | -7.1 ps, 7 `kern_ready` endpoints |
+| 2 | sizing of those paths on top of attempt 1 | -1.3 ps, 1 `kern_ready` endpoint |
+| 3 | a new layout by the frozen flow at the grade's constraints | +19.8 ps |
+
+Release 1.3 is to be signed off by a release run of all three configurations on a clean checkout.
+
+Release 1.2 is commit 8c5c887, signed off by its release run (SIGNOFF PASS for dse, 29 passed, and for
+dse_hold, 31 passed; [runs/eco_patch.rst](runs/eco_patch.rst)). It keeps release 1.0 in the checkout as the
+frozen design and applies the selection hold to a copy as patches in [eco/](eco): each design has its own
+sign-off configuration, signoff/dse.toml for the frozen design and signoff/dse_hold.toml for the ECO, with the
+same locked limits, a frozen table against the frozen routed layout and targets of its own (Design Plan,
+section 11). No row stands in signoff/pending.
 
 Release 1.0 is commit 172a439 and release 1.1 commit 76a725a, each signed off by its own release run
 ([runs/release.rst](runs/release.rst), [runs/release_1_1.rst](runs/release_1_1.rst)). In this checkout:
@@ -97,22 +103,24 @@ design and bench checks of the frozen design, and for the ECO's copy the RTL lin
 case check, sign-off's bench, mutants and coverage, the four-state reset run, the ring-pair unit bench and the
 lockstep run of the frozen and the patched RTL. The second builds the layouts: synthesis and layout of the frozen
 design with its checksum, the ECO's synthesis and steps through routing and fill, the final files, views and
-frozen table, sign-off's early check on the ECO's placed design, the floorplan, scan shift and target checks,
-sign-off's routing, slack, rebuilt-view and frozen checks on the ECO's layout, and the equivalence proofs of both
-designs. On a clean checkout of commit 8c5c887 it passed in 12 minutes on 15 cores with 8 threads per tool,
-alone on the machine (32 minutes for commit 930bfec beside a whole sign-off run).
+frozen table, and the 1597.44 MHz grade's layout and views. Then sign-off's early check, the floorplan, scan shift
+and target checks, and sign-off's routing, slack, rebuilt-view and frozen checks run on the ECO's layout and on
+the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade.
 
-`make signoff` rebuilds both designs from a clean checkout to GDS and the hand-off views, runs the whole sign-off
-of both configurations, and then the project's scan and target checks on both layouts. `make release` does the
-same with the release bars, under which nothing may be open; the release run of commit 8c5c887 took 46 minutes
-with eight sign-off jobs, alone on the machine. The whole run of commit 09c31dd took 196 minutes
-with four sign-off jobs (`SIGNOFF_JOBS`), beside two CI runs for part of it, so both stay out of CI. The tools and the step each one runs are listed in
+`make signoff` rebuilds both designs and the grade from a clean checkout to GDS and the hand-off views, runs the
+whole sign-off of the three configurations, and then the project's scan and target checks on the three layouts.
+`make release` does the same with the release bars, under which nothing may be open. While a row of the grade
+stands in a pending list, both run the grade without the bars and print that it is not signed off.
+The whole runs stay out of CI. The grade's two earlier attempts stay buildable for their record
+(`make grade-swap grade-size grade-attempts`), and `make grade-gds-layers grade-gds-layers-fault` compares the
+first attempt's GDS with the delivered one layer by layer. The tools and the step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Hand-off views
 
 The views below are the ECO's, handed over for chip integration, which is described in the
-[integration notes](doc/integration.rst). The committed views are marked as generated. `make eco-views` builds
+[integration notes](doc/integration.rst), with those of the 1597.44 MHz grade at the end of the table (integration
+notes, section 12). The committed views are marked as generated. `make eco-views` builds
 them from the ECO's routed design under build/eco/flow/views, `make eco-views-update` copies them into views/,
 and every whole run of the ECO's configuration compares the committed copies with a fresh build. The abstract and
 the SDC of both modes are equal byte for byte to those of release 1.0, because the ECO kept the outline, the pins
@@ -129,6 +137,9 @@ before its escaped-names fix and differed from them by up to 0.03 ps.
 | Pin order | [flow/pin_order.txt](flow/pin_order.txt) | yes |
 | GDS | build/eco/flow/6_final.gds (`make eco-gds`) | no |
 | Netlist and SPEF | build/eco/flow/6_final.v, build/eco/flow/6_final.spef (`make eco-final`) | no |
+| 1597.44 MHz grade: timing models and constraints | views/1597/ (`make grade-views grade-views-update`) | yes |
+| 1597.44 MHz grade: abstract | equal to views/dse.lef, compared by its sign-off | no |
+| 1597.44 MHz grade: GDS, netlist and SPEF | build/grade/layout/6_final.gds, .v, .spef (`make grade-gds grade-layout`) | no |
 | Run records | [runs/](runs/index.rst) | yes |
 
 The project needs these tools on the machine:
@@ -146,18 +157,30 @@ The project needs these tools on the machine:
 | model/ | bit-exact reference model and case generator of the frozen design |
 | tests/cases/ | generated test cases; tests/four_state/ the four-state reset run; tests/ring_pair/ the unit bench of two ring nodes |
 | eco/ | the selection hold as patches on the frozen sources, and the make rules that apply and test them |
-| constraints/ | SDC by mode (func, shift) |
-| flow/ | layout scripts by stage, settings, pin order; flow/eco/ the ECO's steps |
+| constraints/ | SDC by mode (func, shift), and func_1597.sdc of the 1597.44 MHz grade |
+| flow/ | layout scripts by stage, settings, pin order; flow/eco/ the ECO's steps; flow/grade/ and flow/grade.mk the grade's |
 | tools/ | everything that names the team's tools |
 | checks/ | own checks of targets that sign-off does not measure |
-| signoff/ | sign-off configurations of the frozen design and of the ECO, and the locked limits |
-| views/ | hand-off views of the ECO, generated by `make eco-views` and `make eco-views-update` |
+| signoff/ | sign-off configurations of the frozen design, the ECO and the grade, and the locked limits |
+| views/ | hand-off views of the ECO, generated by `make eco-views` and `make eco-views-update`; views/1597/ those of the grade |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
 ## Open items and known weaknesses
 
 Nothing is open against the specification's limits. The following are listed for the record.
+
+- The 1597.44 MHz grade is a new layout, so its GDS is not comparable with the delivered one layer by layer. The
+  layer comparison holds for the first attempt only, which is not the grade. The second attempt was judged by
+  slack alone, and its frozen table of moved cells was not generated.
+- The grade's hold at FF is +2.7 ps, against +3.9 ps in the standard grade, and a flat timing of a chip with the
+  grade should keep the block's margin in mind (integration notes, section 8.2).
+- The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
+  decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
+  sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
+- The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
+  set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
+  whole, since no such row stood.
 
 - The frozen design is held by the lock check, its routed DEF checksum and its equivalence proofs. A tool update
   that moves the checksum stops the ECO, and the frozen design would then need a release of its own. In CI the

@@ -53,7 +53,7 @@ GRADE_VIEW_ABSTRACT := $(GRADE_VIEWS_DIR)/$(DESIGN).lef
 GRADE_VIEW_FILES    := $(GRADE_VIEW_LIBS) $(GRADE_VIEW_MODES) $(GRADE_VIEW_ABSTRACT)
 GRADE_VIEWS_KEPT    := views/1597
 
-.PHONY: grade-place grade-layout grade-gds grade-views grade-views-update grade-picture
+.PHONY: grade-place grade-layout grade-gds grade-views grade-views-update
 
 grade-place:  $(GRADE_PLACED_DEF)
 grade-layout: $(GRADE_FINAL_FILES)
@@ -82,10 +82,6 @@ endif
 grade-views-update: $(GRADE_VIEW_FILES)
 	@mkdir -p $(GRADE_VIEWS_KEPT)
 	cp $(GRADE_VIEW_LIBS) $(GRADE_VIEW_MODES) $(GRADE_VIEWS_KEPT)/
-
-grade-picture: flow/picture.tcl $(GRADE_FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_FINAL_DEF) PICTURE_PNG=doc/layout_1597.png PICTURE_WIDTH=800 \
-	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(GRADE_LAYOUT_DIR)/logs/grade_picture.log
 
 # ------------------------------------------------------------------------------
 # Checks of the grade's layout

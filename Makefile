@@ -114,8 +114,11 @@ CI_PLACED       := hold-early hold-check-floorplan hold-check-scan hold-check-ta
 CI_GRADE_PLACED := grade-early grade-check-floorplan grade-check-scan grade-check-targets
 CI_ROUTED       := hold-routed
 CI_GRADE_ROUTED := grade-routed
+CI_PROOFS       := equiv
+CI_GRADE_PROOFS := hold-equiv grade-equiv
 
-CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed
+CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed \
+                   ci-proofs ci-grade-proofs
 
 .PHONY: $(CI_GROUPS)
 
@@ -124,7 +127,7 @@ CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed 
 ci: versions eco-source
 	$(MAKE) --no-print-directory -j 1 synth eco-synth
 	$(MAKE) --no-print-directory -j 3 ci-sources ci-build ci-grade-build
-	$(MAKE) --no-print-directory -j 7 ci-placed ci-grade-placed ci-routed ci-grade-routed equiv hold-equiv grade-equiv
+	$(MAKE) --no-print-directory -j 6 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs ci-grade-proofs
 
 ci-sources:
 	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
@@ -146,6 +149,12 @@ ci-routed:
 
 ci-grade-routed:
 	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_ROUTED)
+
+ci-proofs:
+	$(MAKE) --no-print-directory -j 1 $(CI_PROOFS)
+
+ci-grade-proofs:
+	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_PROOFS)
 
 # The whole sign-off runs of both designs and of the speed grade, then the
 # scan and target checks on the three layouts. They take about three hours

@@ -147,6 +147,10 @@ had no row yet:
    PASS  slack        45 of 45 items passed
    figures: power_mw=96.16 period_ns=0.626 setup_slack_ns=0.019849 hold_slack_ns=0.00268
 
+A second run with ``--record`` of the checks that give the recorded figures (run record_1597, beside a CI run)
+passed them again with the same figures and wrote the grade's 17 rows into runs/signoff.csv. The release run of
+release 1.3, of all three configurations on a clean checkout, has not been run.
+
 5. Before and after
 ===================
 

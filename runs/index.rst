@@ -79,6 +79,9 @@ grade_swap     swap      routing, slack, rebuilt, frozen,      slack fails, -7.1
                          goals                                 the limits not measured
 grade_size     size      slack                                 slack fails, -1.3 ps                14 min
 whole_1597     layout    every check of dse_1597               30 pass, record has no row          45 min
+record_1597    layout    bench, size, placement, routing,      9 pass, 17 figures recorded         47 min
+                         power, slack, constrained,
+                         exceptions, goals, --record
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -98,5 +101,6 @@ eco_patch.rst           release 1.2: the ECO kept as patches, K1 and K2     whol
                         failures, CI schedule                               ci_930bfec, release_1_2,
                                                                             ci_8c5c887
 grade_1597.rst          release 1.3: the 1597.44 MHz grade, its start by    grade_start, grade_swap,
-                        class, three attempts, GDS layer comparison         grade_size, whole_1597
+                        class, three attempts, GDS layer comparison         grade_size, whole_1597,
+                                                                            record_1597
 ======================  ==================================================  ============================

@@ -114,11 +114,9 @@ CI_PLACED       := hold-early hold-check-floorplan hold-check-scan hold-check-ta
 CI_GRADE_PLACED := grade-early grade-check-floorplan grade-check-scan grade-check-targets
 CI_ROUTED       := hold-routed
 CI_GRADE_ROUTED := grade-routed
-CI_PROOFS       := equiv
-CI_GRADE_PROOFS := hold-equiv grade-equiv
+CI_PROOFS       := equiv hold-equiv grade-equiv
 
-CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed \
-                   ci-proofs ci-grade-proofs
+CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs
 
 .PHONY: $(CI_GROUPS)
 
@@ -127,7 +125,7 @@ CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed 
 ci: versions eco-source
 	$(MAKE) --no-print-directory -j 1 synth eco-synth
 	$(MAKE) --no-print-directory -j 3 ci-sources ci-build ci-grade-build
-	$(MAKE) --no-print-directory -j 6 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs ci-grade-proofs
+	$(MAKE) --no-print-directory -j 5 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs
 
 ci-sources:
 	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
@@ -152,9 +150,6 @@ ci-grade-routed:
 
 ci-proofs:
 	$(MAKE) --no-print-directory -j 1 $(CI_PROOFS)
-
-ci-grade-proofs:
-	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_PROOFS)
 
 # The whole sign-off runs of both designs and of the speed grade, then the
 # scan and target checks on the three layouts. They take about three hours

@@ -907,7 +907,8 @@ Layout    synthesis and layout of the frozen design with its checksum, synthesis
 ========  ====================================================================================================
 
 CI took 32 minutes on a clean checkout of commit 930bfec, beside a whole sign-off run. The aim is 30 minutes,
-and the CI of release 1.1 took 41.
+and the CI of release 1.1 took 41. With the grade's layout, views, checks and proof added (section 12.4), CI took 41.2
+minutes on a clean checkout of commit cc96454, alone on the machine, over the 41 minutes allowed for release 1.3.
 
 ``make signoff`` runs both configurations whole, and then the scan and target checks on both layouts.
 ``make release`` does the same with the release bars. Release 1.2 is signed off when both configurations give SIGNOFF

@@ -167,7 +167,7 @@ scan shift setup / hold                   +1.75 ns / +3.9 ps            +1.79 ns
 placed cells                              69,691                        69,894
 cell area                                 11,081 um2                    11,107 um2
 power, sustained workload                 88.8 mW                       96.2 mW
-leakage                                   see section 6                 1.70 mW
+leakage                                   not read (section 6)          1.70 mW
 static IR drop                            0.51%                         0.52% (3.61 mV)
 clock skew, sign-off                      20.4 ps                       16.3 ps
 port register skew                        6.6 ps                        5.5 ps
@@ -186,6 +186,7 @@ margin, so a still faster grade would first need hold repair of its own.
 
 The following was not judged. The second attempt's frozen table was not generated, since the attempt was not
 signed off. The first attempt's leakage and power were not run, so the threshold-voltage swap's cost in leakage
-is not known, and the standard grade's leakage is given by the release run of release 1.3. Power, IR drop and
+is not known, and the standard grade's leakage was not read, since its whole run was not repeated. The release
+run of release 1.3 gives both grades' leakage. Power, IR drop and
 every path through an SRAM rest on the SRAMs' typical-only models and are estimates. The SRAM power at full rate
 is the specification's figure scaled by 52/48.

@@ -31,7 +31,14 @@ sought in three attempts, each judged by sign-off (Design Plan, section 12; [run
 | 2 | sizing of those paths on top of attempt 1 | -1.3 ps, 1 `kern_ready` endpoint |
 | 3 | a new layout by the frozen flow at the grade's constraints | +19.8 ps |
 
-Release 1.3 is to be signed off by a release run of all three configurations on a clean checkout.
+The grade passed every check of sign-off in its whole run (whole_1597: 30 passed) but the record, for which it had
+no row, and a run with `--record` of the checks that give the recorded figures then wrote its rows into
+[runs/signoff.csv](runs/signoff.csv). **Release 1.3 is not yet signed off**: the release run of all three
+configurations on a clean checkout (`make release`), which the release needs, has not been run, and release 1.2
+stays the hand-off until it passes. The delivered
+design and the frozen design are unchanged, but their configurations now take their modes from
+signoff/dse_modes.toml, and their whole runs were not repeated after that split. CI, which runs their lock,
+bench, layout and routed checks, passed, but took 12 s longer than the 41 minutes allowed (Build and test).
 
 Release 1.2 is commit 8c5c887, signed off by its release run (SIGNOFF PASS for dse, 29 passed, and for
 dse_hold, 31 passed; [runs/eco_patch.rst](runs/eco_patch.rst)). It keeps release 1.0 in the checkout as the
@@ -92,6 +99,30 @@ model, so they are estimates.
 | Frozen design (dse), release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 29 passed in the release run, every recorded figure equal to release 1.0's | S, dse |
 | ECO with hold clear against the frozen RTL | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |
 
+The second table gives the targets of the 1597.44 MHz grade (dse_1597), whose limits are the standard grade's
+with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Figures marked S come from
+the whole sign-off run of the grade's layout (run whole_1597), whose routed DEF is the one that CI builds from the
+checkout (SHA-256 beginning aaf9e65d), and those marked C from the grade's scan and target checks in CI.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +19.8 ps | S, slack |
+| Hold at SS / FF (func) | slack >= 0 | +15.2 / +2.7 ps | S, slack |
+| Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.79 ns / +2.7 ps | S, slack |
+| Port budgets, bounds of one period (rst_n to pilot_ready: 626.001 ps less 300) | met | met; rst_n to pilot_ready +137.5 ps | S, slack, exceptions |
+| Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
+| Full scan, 16 chains within 5% | 5% | 737 to 738 flops, all chains shift | C, grade-check-scan |
+| SLVT share of cells | at most 32% | 17.1% | C, grade-check-targets |
+| Clock skew / insertion | 30 ps / half the period | 13.4 ps / 227.8 ps | C, grade-check-targets |
+| Static IR drop per rail | at most 3% | 0.52% (3.61 mV), an estimate | S, ir |
+| Power, sustained workload at 626.001 ps | | 96.2 mW (leakage 1.70 mW), an estimate | S, power |
+| Port register skew | within 30 ps | 5.5 ps | S, clocks |
+| Update latency / lane-cycles per symbol | 26 cycles / 12,400 | 14 / 12,290 | S, bench, goals |
+| Testbench on RTL and on the grade's netlists, at its period | all pass | 12 of 12, gate-level 24 of 24 | S, bench, gatesim |
+| Equivalence, RTL to synthesis to the grade's routed netlist | proved | proved | S, equiv and rtl |
+| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | S, frozen |
+| Hand-off views equal to a rebuild, abstract equal to views/dse.lef | equal | 5 of 5 | S, rebuilt |
+
 ## Build and test
 
 The test command, which CI runs through `.ci/run`, is
@@ -105,7 +136,12 @@ lockstep run of the frozen and the patched RTL. The second builds the layouts: s
 design with its checksum, the ECO's synthesis and steps through routing and fill, the final files, views and
 frozen table, and the 1597.44 MHz grade's layout and views. Then sign-off's early check, the floorplan, scan shift
 and target checks, and sign-off's routing, slack, rebuilt-view and frozen checks run on the ECO's layout and on
-the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade.
+the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade. On a clean checkout of
+commit cc96454, whose CI rules are those of this checkout, it passed in 41.2 minutes (2,472 s) on 15 cores with 8
+threads per tool, alone on the machine. That is 12 s over the 41 minutes that the plan allows for release 1.3, and
+11 minutes over the aim of 30. The three proofs run in order in one group, the longest of the second phase. Two
+regroupings that ran them side by side ran out of memory on the 48 GB machine, one beside a sign-off run and one
+alone, and were taken back.
 
 `make signoff` rebuilds both designs and the grade from a clean checkout to GDS and the hand-off views, runs the
 whole sign-off of the three configurations, and then the project's scan and target checks on the three layouts.
@@ -178,6 +214,10 @@ Nothing is open against the specification's limits. The following are listed for
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
+- CI took 41.2 minutes, over the limit of 41 and the aim of 30. Its second phase needs either less memory per
+  check or an order that keeps the proofs apart from the two routed sign-off checks.
+- The standard grade's leakage was not read in this release, so the grade's leakage (1.70 mW) has no figure
+  beside it yet; the release run gives both.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
   whole, since no such row stood.

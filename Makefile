@@ -14,6 +14,9 @@ SHELL       := /bin/bash
 
 DESIGN         := dse
 THREADS        ?= 8
+# Cores of each partial sign-off run (--only, --early). Left open, a run takes
+# every core, and two routed checks side by side then ran out of memory.
+CHECK_JOBS     ?= 4
 BUILD          := build
 SYNTH_DIR      := $(BUILD)/synth
 FLOW_DIR       := $(BUILD)/flow
@@ -252,7 +255,7 @@ four-state: $(RTL_FILES) tests/four_state/dse_four_state.sv
 # The frozen design's bench. Mutants and coverage are judged on the ECO's
 # bench (hold-bench), which contains it.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CHECK_JOBS) --out $(BUILD)/signoff/bench
 
 # ------------------------------------------------------------------------------
 # Synthesis

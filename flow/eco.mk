@@ -131,24 +131,24 @@ frozen-update: $(ECO_FROZEN)
 .PHONY: hold-early hold-check-floorplan hold-routed hold-equiv hold-check-scan hold-check-targets
 
 hold-early: $(ECO_PLACE_DEF) $(ECO_DESCRIPTION)
-	signoff run $(HOLD_CONFIG) --early $(ECO_PLACE_DEF) --out $(BUILD)/signoff/hold_early
-	signoff run $(HOLD_CONFIG) --only macros,grid -D layout=$(ECO_PLACE_DEF) --out $(BUILD)/signoff/hold_placed
+	signoff run $(HOLD_CONFIG) --early $(ECO_PLACE_DEF) -j $(CHECK_JOBS) --out $(BUILD)/signoff/hold_early
+	signoff run $(HOLD_CONFIG) --only macros,grid -j $(CHECK_JOBS) -D layout=$(ECO_PLACE_DEF) --out $(BUILD)/signoff/hold_placed
 
 hold-check-floorplan: $(ECO_PLACE_DEF) $(ECO_NETLIST)
-	$(HOLD_MAKE) check-floorplan PLACED_DEF=$(ECO_PLACE_DEF)
+	$(HOLD_MAKE) -o $(ECO_PLACE_DEF) check-floorplan PLACED_DEF=$(ECO_PLACE_DEF)
 
 # Wiring and slack of the ECO's layout with freshly extracted parasitics, the
 # committed views and frozen table against those just built, and the layout
 # against the frozen one.
 hold-routed: $(ECO_FINAL_DEF) $(ECO_VIEW_FILES) $(ECO_FROZEN) $(ECO_DESCRIPTION)
-	signoff run $(HOLD_CONFIG) --only routing,slack,rebuilt,frozen -D layout=$(ECO_FINAL_DEF) \
+	signoff run $(HOLD_CONFIG) --only routing,slack,rebuilt,frozen -j $(CHECK_JOBS) -D layout=$(ECO_FINAL_DEF) \
 	    --out $(BUILD)/signoff/hold_routed
 
 hold-equiv: $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
-	$(HOLD_MAKE) equiv FLOW_NETLIST=$(ECO_FINAL_NETLIST) EQUIV_DIR=$(ECO_BUILD)/equiv
+	$(HOLD_MAKE) -o $(ECO_FINAL_NETLIST) equiv FLOW_NETLIST=$(ECO_FINAL_NETLIST) EQUIV_DIR=$(ECO_BUILD)/equiv
 
 hold-check-scan: $(ECO_FINAL_ODB)
-	$(HOLD_MAKE) check-scan CHECK_DATABASE=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_FINAL_SPEF)
+	$(HOLD_MAKE) -o $(ECO_FINAL_ODB) check-scan CHECK_DATABASE=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_FINAL_SPEF)
 
 hold-check-targets: $(ECO_FINAL_ODB)
-	$(HOLD_MAKE) check-targets CHECK_DATABASE=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_FINAL_SPEF)
+	$(HOLD_MAKE) -o $(ECO_FINAL_ODB) check-targets CHECK_DATABASE=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_FINAL_SPEF)

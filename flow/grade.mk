@@ -94,27 +94,27 @@ GRADE_MAKE = $(MAKE) --no-print-directory -o $(ECO_NETLIST) SIGNOFF_CONFIG=$(GRA
 .PHONY: grade-early grade-check-floorplan grade-routed grade-equiv grade-check-scan grade-check-targets
 
 grade-early: $(GRADE_PLACED_DEF) $(GRADE_DESCRIPTION)
-	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED_DEF) --out $(BUILD)/signoff/grade_early
-	signoff run $(GRADE_CONFIG) --only macros,grid -D layout=$(GRADE_PLACED_DEF) --out $(BUILD)/signoff/grade_placed
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED_DEF) -j $(CHECK_JOBS) --out $(BUILD)/signoff/grade_early
+	signoff run $(GRADE_CONFIG) --only macros,grid -j $(CHECK_JOBS) -D layout=$(GRADE_PLACED_DEF) --out $(BUILD)/signoff/grade_placed
 
 grade-check-floorplan: $(GRADE_PLACED_DEF) $(ECO_NETLIST)
-	$(GRADE_MAKE) check-floorplan PLACED_DEF=$(GRADE_PLACED_DEF)
+	$(GRADE_MAKE) -o $(GRADE_PLACED_DEF) check-floorplan PLACED_DEF=$(GRADE_PLACED_DEF)
 
 # Wiring and slack of the grade's layout with freshly extracted parasitics,
 # the committed views against those just built, and the layout against the
 # delivered one
 grade-routed: $(GRADE_FINAL_DEF) $(GRADE_VIEW_FILES) $(GRADE_DESCRIPTION)
-	signoff run $(GRADE_CONFIG) --only routing,slack,rebuilt,frozen -D layout=$(GRADE_FINAL_DEF) \
+	signoff run $(GRADE_CONFIG) --only routing,slack,rebuilt,frozen -j $(CHECK_JOBS) -D layout=$(GRADE_FINAL_DEF) \
 	    --out $(BUILD)/signoff/grade_routed
 
 grade-equiv: $(ECO_NETLIST) $(GRADE_FINAL_NETLIST)
-	$(GRADE_MAKE) equiv FLOW_NETLIST=$(GRADE_FINAL_NETLIST) EQUIV_DIR=$(GRADE_BUILD)/equiv
+	$(GRADE_MAKE) -o $(GRADE_FINAL_NETLIST) equiv FLOW_NETLIST=$(GRADE_FINAL_NETLIST) EQUIV_DIR=$(GRADE_BUILD)/equiv
 
 grade-check-scan: $(GRADE_FINAL_ODB)
-	$(GRADE_MAKE) check-scan CHECK_DATABASE=$(GRADE_FINAL_ODB) CHECK_SPEF=$(GRADE_FINAL_SPEF)
+	$(GRADE_MAKE) -o $(GRADE_FINAL_ODB) check-scan CHECK_DATABASE=$(GRADE_FINAL_ODB) CHECK_SPEF=$(GRADE_FINAL_SPEF)
 
 grade-check-targets: $(GRADE_FINAL_ODB)
-	$(GRADE_MAKE) check-targets CHECK_DATABASE=$(GRADE_FINAL_ODB) CHECK_SPEF=$(GRADE_FINAL_SPEF)
+	$(GRADE_MAKE) -o $(GRADE_FINAL_ODB) check-targets CHECK_DATABASE=$(GRADE_FINAL_ODB) CHECK_SPEF=$(GRADE_FINAL_SPEF)
 
 # ------------------------------------------------------------------------------
 # Attempts on the delivered layout

@@ -909,6 +909,11 @@ Layout    synthesis and layout of the frozen design with its checksum, synthesis
 CI took 32 minutes on a clean checkout of commit 930bfec, beside a whole sign-off run. The aim is 30 minutes,
 and the CI of release 1.1 took 41. With the grade's layout, views, checks and proof added (section 12.4), CI took 41.2
 minutes on a clean checkout of commit cc96454, alone on the machine, over the 41 minutes allowed for release 1.3.
+Each sign-off run of CI then took every core, and in the CI of commit d3c3505 the router check of the grade's
+routed layout was killed for want of memory while the ECO's ran beside it. Since commit 85e7acc every partial
+sign-off run takes four cores (``CHECK_JOBS``): on a clean checkout of that commit, alone on the machine, CI
+passed in 31.8 minutes (1,907 s), with at most 32.4 GB in use, sampled every 5 s. Its second phase, with the
+two routed checks, the placed checks and the three proofs side by side, took about 20 minutes of it.
 
 ``make signoff`` runs both configurations whole, and then the scan and target checks on both layouts.
 ``make release`` does the same with the release bars. Release 1.2 is signed off when both configurations give SIGNOFF

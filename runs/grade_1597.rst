@@ -165,6 +165,7 @@ setup slack, func, SS                     +27.6 ps                      +19.8 ps
 hold slack, func, SS / FF                 +16.3 / +3.9 ps               +15.2 / +2.7 ps
 scan shift setup / hold                   +1.75 ns / +3.9 ps            +1.79 ns / +2.7 ps
 placed cells                              69,691                        69,894
+cells by flavor, LVT / SLVT               63,714 / 5,977 (8.6%)         57,917 / 11,977 (17.1%)
 cell area                                 11,081 um2                    11,107 um2
 power, sustained workload                 88.8 mW                       96.2 mW
 leakage                                   not read (section 6)          1.70 mW

@@ -136,12 +136,12 @@ lockstep run of the frozen and the patched RTL. The second builds the layouts: s
 design with its checksum, the ECO's synthesis and steps through routing and fill, the final files, views and
 frozen table, and the 1597.44 MHz grade's layout and views. Then sign-off's early check, the floorplan, scan shift
 and target checks, and sign-off's routing, slack, rebuilt-view and frozen checks run on the ECO's layout and on
-the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade. On a clean checkout of
-commit cc96454, whose CI rules are those of this checkout, it passed in 41.2 minutes (2,472 s) on 15 cores with 8
-threads per tool, alone on the machine. That is 12 s over the 41 minutes that the plan allows for release 1.3, and
-11 minutes over the aim of 30. The three proofs run in order in one group, the longest of the second phase. Two
-regroupings that ran them side by side ran out of memory on the 48 GB machine, one beside a sign-off run and one
-alone, and were taken back.
+the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade. Each partial sign-off
+run takes four cores (`CHECK_JOBS`). On a clean checkout of commit 85e7acc, whose CI rules are those of this
+checkout, CI passed in 31.8 minutes (1,907 s) on 15 cores with 8 threads per tool, alone on the machine, with at
+most 32.4 GB of the 48 GB in use (sampled every 5 s). That is within the 41 minutes that the plan allows for
+release 1.3, and 1.8 minutes over the aim of 30. Before that commit each partial run took every core, and in CI
+the router check of the grade's layout was killed for want of memory while the ECO's ran beside it.
 
 `make signoff` rebuilds both designs and the grade from a clean checkout to GDS and the hand-off views, runs the
 whole sign-off of the three configurations, and then the project's scan and target checks on the three layouts.
@@ -214,8 +214,8 @@ Nothing is open against the specification's limits. The following are listed for
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
-- CI took 41.2 minutes, over the limit of 41 and the aim of 30. Its second phase needs either less memory per
-  check or an order that keeps the proofs apart from the two routed sign-off checks.
+- CI took 31.8 minutes, 1.8 over the aim of 30. Its second phase, about 20 minutes, is set by the two routed
+  sign-off checks at four cores each, which more cores would shorten at the cost of memory.
 - The standard grade's leakage was not read in this release, so the grade's leakage (1.70 mW) has no figure
   beside it yet; the release run gives both.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's

@@ -448,7 +448,7 @@ L1    A short path (flop, BUFx2, AO22x1, flop)  medium    The swap step times ho
 
 L2    The third attempt ends at -6 ps and a     medium    While a ``dse_1597:`` row stands,     make release
       ``dse_1597:slack`` row stands. Under the            ``make signoff`` and ``make
-      release bars a listed item fails, so              release`` run the grade without the
+      release bars a listed item fails, so                release`` run the grade without the
       ``make release`` fails although                     bars, accept SIGNOFF OPEN and print
       ``dse`` and ``dse_hold`` pass.                      that the grade is not signed off.
 

@@ -1010,3 +1010,7 @@ target checks on the three layouts. While a ``dse_1597:`` row stands in a pendin
 without the release bars and print that it is not signed off (Design Review, L2). CI builds the grade's layout
 and views and runs its early, floorplan, scan, target, routed (routing, slack, rebuilt views and frozen) and
 equivalence checks.
+
+Release 1.3 is signed off when the three configurations give SIGNOFF PASS in one release run on a clean
+checkout, the frozen checks included, and the scan and target checks pass on the three layouts. The release
+run of commit 85e7acc did so in 148 minutes (run record of release 1.3).

@@ -21,7 +21,8 @@ bench (tb/dse_tb_hold.svh and four changed   eco/3_bench.patch, with the H13 cas
 files)                                       threshold groups and DEFAULT_DOPPLER added
 the hold run in design.json                  eco/4_design.patch
 no lockstep run                              eco/5_lockstep.patch (bench), eco/lockstep.mk (make rules)
-ECO settings at the end of flow/settings.tcl flow/eco/settings.tcl
+ECO settings at the end of                   flow/eco/settings.tcl
+flow/settings.tcl
 database queries in flow/db_queries.tcl,     flow/eco/common.tcl (the frozen stage scripts keep their own
 used by flow/scan_stitch.tcl and eco.tcl     copies, as at release 1.0)
 FINAL_SOURCE in flow/final.tcl and           the frozen final script runs in the ECO's folder, where

@@ -149,13 +149,18 @@ had no row yet:
 
 A second run with ``--record`` of the checks that give the recorded figures (run record_1597, beside a CI run)
 passed them again with the same figures and wrote the grade's 17 rows into runs/signoff.csv. The release run of
-release 1.3, of all three configurations on a clean checkout, has not been run.
+release 1.3 on a clean checkout of commit 85e7acc then gave SIGNOFF PASS for all three configurations, the grade
+with the release bars (31 passed), and its record check found the grade's figures within 2% of those rows
+(Release Run of dse 1.3, section 2).
 
 5. Before and after
 ===================
 
 The grade is set beside the standard grade below. The standard grade's figures are those of release 1.2
-(release run of commit 8c5c887) and the grade's those of run whole_1597.
+(release run of commit 8c5c887) and the grade's those of run whole_1597, both repeated by the release run of
+release 1.3 (commit 85e7acc; Release Run of dse 1.3, section 3). Leakage is the sum of the standard cells' leakage in the power
+check's per-instance figures of that release run, and cells by flavor come from the target checks of the same
+run.
 
 ========================================  ============================  ============================
 Figure                                    Standard grade (dse_hold)     1597.44 MHz grade (dse_1597)
@@ -168,7 +173,7 @@ placed cells                              69,691                        69,894
 cells by flavor, LVT / SLVT               63,714 / 5,977 (8.6%)         57,917 / 11,977 (17.1%)
 cell area                                 11,081 um2                    11,107 um2
 power, sustained workload                 88.8 mW                       96.2 mW
-leakage                                   not read (section 6)          1.70 mW
+leakage of the standard cells             1.60 mW                       1.70 mW
 static IR drop                            0.51%                         0.52% (3.61 mV)
 clock skew, sign-off                      20.4 ps                       16.3 ps
 port register skew                        6.6 ps                        5.5 ps
@@ -187,7 +192,7 @@ margin, so a still faster grade would first need hold repair of its own.
 
 The following was not judged. The second attempt's frozen table was not generated, since the attempt was not
 signed off. The first attempt's leakage and power were not run, so the threshold-voltage swap's cost in leakage
-is not known, and the standard grade's leakage was not read, since its whole run was not repeated. The release
-run of release 1.3 gives both grades' leakage. Power, IR drop and
+is not known. The new layout's SLVT share (17.1% against 8.6%) costs 6% of the standard cells' leakage
+(1.70 against 1.60 mW, release run of release 1.3). Power, IR drop and
 every path through an SRAM rest on the SRAMs' typical-only models and are estimates. The SRAM power at full rate
 is the specification's figure scaled by 52/48.

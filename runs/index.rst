@@ -39,7 +39,7 @@ Placed runs are timed with ideal clocks on a fresh global route, and their hold 
 Runs ci1 and run1_59fa58d are clean checkouts of commits 9c6d533 and 59fa58d rebuilt by the Makefile, and
 c1a is the layout of commit 6b193fc (the first C1 fix), all three timed by sign-off. Run eco_c5c2db8 is the
 release 1.1 ECO on the rebuilt release 1.0 layout, from a clean checkout of commit c5c2db8, timed by sign-off.
-The grade_ runs are the 1597.44 MHz grade's start and its three attempts, timed by sign-off at 626.001 ps; the
+The runs named grade_start to grade_layout are the 1597.44 MHz grade's start and its three attempts, timed by sign-off at 626.001 ps; the
 second attempt's hold and area were not taken. The other routed runs
 are timed on the flow's own extraction after the ECO, and their hold is the worst of func and shift
 at SS and FF. Router DRC counts start with detailed routing. Area is standard-cell area without macros, taps
@@ -50,8 +50,9 @@ and fill, taken from the synthesized netlist for placed runs and from the final 
 
 Sign-off was run on the routed databases listed below, some with a subset of its checks and the others whole. Its timing
 uses its own extraction, so its slack differs from the table above. The whole runs are recorded in signoff.rst,
-the release run of release 1.0 in release.rst, that of release 1.1 in release_1_1.rst, and the runs of release
-1.2, which sign off the frozen design (dse) and the ECO (dse_hold) apart, in eco_patch.rst.
+the release run of release 1.0 in release.rst, that of release 1.1 in release_1_1.rst, the runs of release
+1.2, which sign off the frozen design (dse) and the ECO (dse_hold) apart, in eco_patch.rst, and the release
+run of release 1.3, which adds the 1597.44 MHz grade (dse_1597), in release_1_3.rst.
 
 =============  ========  ====================================  ==================================  ==========
 Run            Layout    Checks                                Result                              Wall
@@ -82,6 +83,8 @@ whole_1597     layout    every check of dse_1597               30 pass, record h
 record_1597    layout    bench, size, placement, routing,      9 pass, 17 figures recorded         47 min
                          power, slack, constrained,
                          exceptions, goals, --record
+release_1_3    85e7acc   every check of dse, dse_hold and      SIGNOFF PASS, 29, 31 and 31 pass    148 min
+                         dse_1597, --release
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -103,4 +106,6 @@ eco_patch.rst           release 1.2: the ECO kept as patches, K1 and K2     whol
 grade_1597.rst          release 1.3: the 1597.44 MHz grade, its start by    grade_start, grade_swap,
                         class, three attempts, GDS layer comparison         grade_size, whole_1597,
                                                                             record_1597
+release_1_3.rst         release 1.3: release run of the three                release_1_3, ci_85e7acc
+                        configurations, leakage of both grades
 ======================  ==================================================  ============================

@@ -17,6 +17,11 @@ the picture was first drawn from (whole sign-off run of commit c5c2db8).
 
 ## Status
 
+**Release 1.3 is commit 85e7acc**, signed off by its release run on a clean checkout (`make release`): SIGNOFF
+PASS for dse (29 passed), dse_hold (31 passed) and dse_1597 (31 passed), the frozen checks included, and the
+scan and target checks passed on the three layouts ([runs/release_1_3.rst](runs/release_1_3.rst)). Commits after
+85e7acc change only the documents.
+
 Release 1.3 adds a 1597.44 MHz speed grade of the delivered design, `dse_1597`, for a chip whose modem clock is
 52 times the sample rate (626.001 ps). Its function, RTL, tests, outline, pins, pin order and abstract are those
 of release 1.2, and the standard grade at 1474.56 MHz, `dse_hold`, stays the delivered layout of release 1.2,
@@ -31,16 +36,11 @@ sought in three attempts, each judged by sign-off (Design Plan, section 12; [run
 | 2 | sizing of those paths on top of attempt 1 | -1.3 ps, 1 `kern_ready` endpoint |
 | 3 | a new layout by the frozen flow at the grade's constraints | +19.8 ps |
 
-The grade passed every check of sign-off in its whole run (whole_1597: 30 passed) but the record, for which it had
-no row, and a run with `--record` of the checks that give the recorded figures then wrote its rows into
-[runs/signoff.csv](runs/signoff.csv). **Release 1.3 is not yet signed off**: the release run of all three
-configurations on a clean checkout (`make release`), which the release needs, has not been run, and release 1.2
-stays the hand-off until it passes. The delivered
-design and the frozen design are unchanged, but their configurations now take their modes from
-signoff/dse_modes.toml, and their whole runs were not repeated after that split. CI, which runs their lock,
-bench, layout and routed checks, passed, but took 12 s longer than the 41 minutes allowed (Build and test).
+The third attempt is the grade. The frozen design and the delivered design are unchanged; their configurations
+take their modes from signoff/dse_modes.toml since this release, and both passed whole in the release run with
+release 1.2's figures. No row stands in signoff/pending. CI passes in 31.8 minutes (Build and test).
 
-Release 1.2 is commit 8c5c887, signed off by its release run (SIGNOFF PASS for dse, 29 passed, and for
+Release 1.2 is commit 8c5c887, signed off by its own release run (SIGNOFF PASS for dse, 29 passed, and for
 dse_hold, 31 passed; [runs/eco_patch.rst](runs/eco_patch.rst)). It keeps release 1.0 in the checkout as the
 frozen design and applies the selection hold to a copy as patches in [eco/](eco): each design has its own
 sign-off configuration, signoff/dse.toml for the frozen design and signoff/dse_hold.toml for the ECO, with the
@@ -64,7 +64,9 @@ fixed or answered and covered as the Design Review, sections 4 to 6, lists.
 The table gives each target of the specification against the measured result for the delivered design, the
 ECO (dse_hold). Figures marked S come from the release run of commit 8c5c887 on a clean checkout (its record check
 found them equal to the recorded figures of the whole run of commit 09c31dd), and those marked C from the project's
-own checks that `make release` ran after it on the same layout. Timing figures are
+own checks that `make release` ran after it on the same layout. The release run of release 1.3 (commit 85e7acc)
+gave the same setup and hold slack, synthesized cells and power, and its record check found its figures within
+2% of the recorded ones. Timing figures are
 sign-off's, with extracted parasitics and 5% OCV, and paths through the SRAMs rest on their typical-only timing
 model, so they are estimates.
 
@@ -100,14 +102,16 @@ model, so they are estimates.
 | ECO with hold clear against the frozen RTL | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |
 
 The second table gives the targets of the 1597.44 MHz grade (dse_1597), whose limits are the standard grade's
-with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Figures marked S come from
-the whole sign-off run of the grade's layout (run whole_1597), whose routed DEF is the one that CI builds from the
-checkout (SHA-256 beginning aaf9e65d), and those marked C from the grade's scan and target checks in CI.
+with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Figures marked S come from the whole
+sign-off run of the grade's layout (run whole_1597), and those marked R from the release run of commit 85e7acc,
+whose routed DEF of the grade is equal byte for byte to that of run whole_1597 and of CI (SHA-256 beginning
+aaf9e65d); it gave the same setup and hold slack and power, and its record check passed. Figures marked C come
+from the grade's scan and target checks in that release run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +19.8 ps | S, slack |
-| Hold at SS / FF (func) | slack >= 0 | +15.2 / +2.7 ps | S, slack |
+| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +19.8 ps | R, slack |
+| Hold at SS / FF (func) | slack >= 0 | +15.2 / +2.7 ps | S, slack; FF also R |
 | Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.79 ns / +2.7 ps | S, slack |
 | Port budgets, bounds of one period (rst_n to pilot_ready: 626.001 ps less 300) | met | met; rst_n to pilot_ready +137.5 ps | S, slack, exceptions |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
@@ -115,13 +119,15 @@ checkout (SHA-256 beginning aaf9e65d), and those marked C from the grade's scan 
 | SLVT share of cells | at most 32% | 17.1% | C, grade-check-targets |
 | Clock skew / insertion | 30 ps / half the period | 13.4 ps / 227.8 ps | C, grade-check-targets |
 | Static IR drop per rail | at most 3% | 0.52% (3.61 mV), an estimate | S, ir |
-| Power, sustained workload at 626.001 ps | | 96.2 mW (leakage 1.70 mW), an estimate | S, power |
+| Power, sustained workload at 626.001 ps | | 96.2 mW, an estimate | R, power |
+| Leakage of the standard cells, grade / standard grade | | 1.70 / 1.60 mW | R, power (instances summed) |
 | Port register skew | within 30 ps | 5.5 ps | S, clocks |
 | Update latency / lane-cycles per symbol | 26 cycles / 12,400 | 14 / 12,290 | S, bench, goals |
-| Testbench on RTL and on the grade's netlists, at its period | all pass | 12 of 12, gate-level 24 of 24 | S, bench, gatesim |
+| Testbench on RTL and on the grade's netlists, at its period | all pass | 12 of 12, gate-level 24 of 24 | S and R, bench, gatesim |
 | Equivalence, RTL to synthesis to the grade's routed netlist | proved | proved | S, equiv and rtl |
-| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | S, frozen |
-| Hand-off views equal to a rebuild, abstract equal to views/dse.lef | equal | 5 of 5 | S, rebuilt |
+| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | S and R, frozen |
+| Hand-off views equal to a rebuild, abstract equal to views/dse.lef | equal | 5 of 5 | S and R, rebuilt |
+| Whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed | R |
 
 ## Build and test
 
@@ -216,11 +222,11 @@ Nothing is open against the specification's limits. The following are listed for
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
 - CI took 31.8 minutes, 1.8 over the aim of 30. Its second phase, about 20 minutes, is set by the two routed
   sign-off checks at four cores each, which more cores would shorten at the cost of memory.
-- The standard grade's leakage was not read in this release, so the grade's leakage (1.70 mW) has no figure
-  beside it yet; the release run gives both.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
   whole, since no such row stood.
+- The grade's leakage (1.70 mW) is 6% over the standard grade's (1.60 mW), read by summing sign-off's power
+  figures per instance; the first attempt's leakage was not taken.
 
 - The frozen design is held by the lock check, its routed DEF checksum and its equivalence proofs. A tool update
   that moves the checksum stops the ECO, and the frozen design would then need a release of its own. In CI the

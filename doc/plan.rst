@@ -912,7 +912,8 @@ minutes on a clean checkout of commit cc96454, alone on the machine, over the 41
 Each sign-off run of CI then took every core, and in the CI of commit d3c3505 the router check of the grade's
 routed layout was killed for want of memory while the ECO's ran beside it. Since commit 85e7acc every partial
 sign-off run takes four cores (``CHECK_JOBS``): on a clean checkout of that commit, alone on the machine, CI
-passed in 31.8 minutes (1,907 s), with at most 32.4 GB in use, sampled every 5 s. Its second phase, with the
+passed in 31.8 minutes (1,907 s), with at most 32.4 GB in use, sampled every 5 s, and on a clean checkout of
+commit 91954a5, which changes only documents, in 37.6 minutes (2,259 s, at most 33.6 GB). Its second phase, with the
 two routed checks, the placed checks and the three proofs side by side, took about 20 minutes of it.
 
 ``make signoff`` runs both configurations whole, and then the scan and target checks on both layouts.

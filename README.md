@@ -38,7 +38,7 @@ sought in three attempts, each judged by sign-off (Design Plan, section 12; [run
 
 The third attempt is the grade. The frozen design and the delivered design are unchanged; their configurations
 take their modes from signoff/dse_modes.toml since this release, and both passed whole in the release run with
-release 1.2's figures. No row stands in signoff/pending. CI passes in 31.8 minutes (Build and test).
+release 1.2's figures. No row stands in signoff/pending. CI passes in 32 to 38 minutes (Build and test).
 
 Release 1.2 is commit 8c5c887, signed off by its own release run (SIGNOFF PASS for dse, 29 passed, and for
 dse_hold, 31 passed; [runs/eco_patch.rst](runs/eco_patch.rst)). It keeps release 1.0 in the checkout as the
@@ -145,8 +145,9 @@ and target checks, and sign-off's routing, slack, rebuilt-view and frozen checks
 the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade. Each partial sign-off
 run takes four cores (`CHECK_JOBS`). On a clean checkout of commit 85e7acc, whose CI rules are those of this
 checkout, CI passed in 31.8 minutes (1,907 s) on 15 cores with 8 threads per tool, alone on the machine, with at
-most 32.4 GB of the 48 GB in use (sampled every 5 s). That is within the 41 minutes that the plan allows for
-release 1.3, and 1.8 minutes over the aim of 30. Before that commit each partial run took every core, and in CI
+most 32.4 GB of the 48 GB in use (sampled every 5 s), and on a clean checkout of commit 91954a5, which changes only
+documents, in 37.6 minutes (2,259 s, at most 33.6 GB), its routed checks taking 22 minutes against 18. Both are
+within the 41 minutes that the plan allows for release 1.3, and 1.8 and 7.6 minutes over the aim of 30. Before that commit each partial run took every core, and in CI
 the router check of the grade's layout was killed for want of memory while the ECO's ran beside it.
 
 `make signoff` rebuilds both designs and the grade from a clean checkout to GDS and the hand-off views, runs the
@@ -220,7 +221,7 @@ Nothing is open against the specification's limits. The following are listed for
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
-- CI took 31.8 minutes, 1.8 over the aim of 30. Its second phase, about 20 minutes, is set by the two routed
+- CI took 31.8 and 37.6 minutes on two clean checkouts with the same rules, over the aim of 30. Its second phase, about 20 minutes, is set by the two routed
   sign-off checks at four cores each, which more cores would shorten at the cost of memory.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run

@@ -221,7 +221,7 @@ Nothing is open against the specification's limits. The following are listed for
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
-- CI took 31.8 and 37.6 minutes on two clean checkouts with the same rules, over the aim of 30. Its second phase, about 20 minutes, is set by the two routed
+- CI took 31.8 and 37.6 minutes on two clean checkouts with the same rules, over the aim of 30. Its second phase, 20 to 24 minutes, is set by the two routed
   sign-off checks at four cores each, which more cores would shorten at the cost of memory.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run

@@ -43,13 +43,16 @@ PNR_HOOK_TIMING    = tools/hooks/table_timing.tcl
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
 
-# Four-state simulator. A netlist runs from X with the kit's cell models and no
+# Four-state simulator, on four threads so that runs side by side share the
+# machine. A netlist runs from X with the kit's cell models and no
 # timing, and the run exits 1 on $error: $(call SIM_GATES,TOP,FILE_LIST)
-SIM_GATES          = poppy sim -nospecify --top $(1) -f $(2)
+SIM_GATES          = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)
 SIM_VERSION        = poppy --version
+SIM_THREADS       ?= 4
 
 # RTL run in four states, at the bench's time scale: $(call SIM_RTL,TOP,FILES)
-SIM_RTL            = poppy sim --timescale 1ns/1ps --top $(1) $(2)
+SIM_RTL            = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+                     --top $(1) $(2)
 
 # Equivalence checker, driven by a job file. Exit 0 is the only pass.
 EQUIV              = eqcheck --config

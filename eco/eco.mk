@@ -10,8 +10,9 @@ ECO_SOURCE       := $(ECO_BUILD)/source
 ECO_KEY          := $(ECO_BUILD)/source.key
 ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
 
-# Frozen sources that the patches may change
-ECO_FROZEN_PARTS := rtl tb model tests design.json
+# Frozen sources that the patches may change. The gating run of the gated
+# design (tests/gating) is no frozen source and stays out of the copies.
+ECO_FROZEN_PARTS := rtl tb model design.json $(filter-out tests/gating,$(wildcard tests/*))
 
 # The copy is keyed on the content of the patches and of the frozen sources,
 # never on their dates, so that an edited patch is never applied to a copy
@@ -43,17 +44,23 @@ eco-synth:  $(ECO_NETLIST)
 # ------------------------------------------------------------------------------
 
 # One recipe makes the whole copy, and the key is written last, so that a
-# failed or interrupted patch leaves no copy that counts as made.
-$(ECO_KEY):
-	rm -rf $(ECO_SOURCE) $@
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_FROZEN_PARTS) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
+# failed or interrupted patch leaves no copy that counts as made. The gated
+# copy (eco/lp.mk) is made by the same recipe:
+# $(call patched_copy,FOLDER,PATCHES,KEY_NOW) in the rule of the key.
+define patched_copy
+	rm -rf $(1) $@
+	mkdir -p $(1)
+	cp -r --parents $(ECO_FROZEN_PARTS) $(1)/
+	for patch in $(2); do \
 	    patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- \
-	        -d $(ECO_SOURCE) -i $(CURDIR)/$$patch \
+	        -d $(1) -i $(CURDIR)/$$patch \
 	        || { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
 	done
-	echo $(ECO_KEY_NOW) > $@
+	echo $(3) > $@
+endef
+
+$(ECO_KEY):
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES),$(ECO_KEY_NOW))
 
 # Sign-off reads files from the project's root, so the ECO's description
 # names the copy's files by their paths from there.

@@ -16,7 +16,7 @@ LOCKSTEP_ARGS          ?=
 LOCKSTEP_LOG           := $(LOCKSTEP_DIR)/lockstep.log
 LOCKSTEP_RENAMED       := $(LOCKSTEP_DIR)/frozen
 LOCKSTEP_MODELS        := $(LOCKSTEP_DIR)/models
-LOCKSTEP_BENCH         := $(ECO_SOURCE)/tests/lockstep/dse_lockstep_tb.sv
+LOCKSTEP_BENCH         ?= $(ECO_SOURCE)/tests/lockstep/dse_lockstep_tb.sv
 
 # The bench instantiates frozen_dse.
 LOCKSTEP_PREFIX        := frozen_

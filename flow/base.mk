@@ -27,3 +27,18 @@ $(BASE_CHECKED): $(BASE_DEF) $(BASE_DEF_SUM)
 	cd $(FLOW_DIR) && sha256sum --quiet -c $(CURDIR)/$(BASE_DEF_SUM) \
 	    || { echo "the frozen layout differs from the release 1.0 layout ($(BASE_DEF_SUM))"; exit 1; }
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Released results
+# ------------------------------------------------------------------------------
+
+# The delivered design's netlist and routed DEF and the grade's routed DEF,
+# as the release 1.3 run built them. A patch that reaches the delivered copy,
+# or a tool update, stops here.
+RELEASED_SUMS := flow/released.sha256
+
+.PHONY: released-check
+
+released-check: $(RELEASED_SUMS)
+	cd $(BUILD) && sha256sum -c $(abspath $(RELEASED_SUMS)) \
+	    || { echo "a released result differs from $(RELEASED_SUMS)"; exit 1; }

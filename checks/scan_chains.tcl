@@ -14,11 +14,15 @@ source flow/settings.tcl
 
 # Only the cells that a chain or the scan enable may pass are kept: loads by
 # net, the output net of each such cell, the driver of each buffered net, and
-# the test enable of each clock gate. An assign joins two nets like a buffer.
-set loads      [dict create]
-set outputs    [dict create]
-set drivers    [dict create]
-set test_pins  [dict create]
+# the test enable and output of each clock gate, with the SRAM clock nets and
+# the tie-low nets. An assign joins two nets like a buffer.
+set loads        [dict create]
+set outputs      [dict create]
+set drivers      [dict create]
+set test_pins    [dict create]
+set gate_outputs [dict create]
+set macro_clocks [dict create]
+set tied_low     [dict create]
 
 set file [open $netlist_file r]
 set statement ""
@@ -39,12 +43,20 @@ while {[gets $file line] >= 0} {
     if {![regexp {^([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|\S+)\s*\((.*)\)\s*;$} $text -> cell inst body]} {
         continue
     }
-    if {![regexp {^(SDFH|DLL|BUF|INV|HB|ICG)} $cell]} {
+    if {![regexp {^(SDFH|DLL|BUF|INV|HB|ICG|TIELO|fakeram)} $cell]} {
         continue
     }
     set pins [dict create]
     foreach {match pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\(((?:\\\S+\s)|[^()]*)\)} $body] {
         dict set pins $pin [string trim $net]
+    }
+    if {[string match fakeram* $cell] && [dict exists $pins clk]} {
+        dict set macro_clocks [dict get $pins clk] $inst
+        continue
+    }
+    if {[string match TIELO* $cell] && [dict exists $pins L]} {
+        dict set tied_low [dict get $pins L] $inst
+        continue
     }
     foreach pin {SI D A} {
         if {[dict exists $pins $pin]} {
@@ -61,6 +73,7 @@ while {[gets $file line] >= 0} {
     }
     if {[string match ICG* $cell] && [dict exists $pins SE]} {
         dict set test_pins $inst [dict get $pins SE]
+        dict set gate_outputs $inst [dict get $pins GCLK]
     }
 }
 close $file
@@ -71,10 +84,21 @@ close $file
 
 # In shift, scan_en must hold every clock gate open. A gate whose test enable
 # is tied off clocks its registers only when their functional enable is high,
-# so they drop out of the chain.
-set held_open 0
-set closed    {}
+# so they drop out of the chain. A gate that clocks an SRAM keeps its test
+# enable tied low instead, so that the macro stays stopped in shift, where its
+# chip enable is low.
+set held_open  0
+set closed     {}
+set sram_gates 0
+set sram_open  {}
 dict for {gate net} $test_pins {
+    if {[dict exists $macro_clocks [dict get $gate_outputs $gate]]} {
+        incr sram_gates
+        if {![dict exists $tied_low $net]} {
+            lappend sram_open "$gate ($net)"
+        }
+        continue
+    }
     set inversions 0
     for {set depth 0} {$depth < 64 && [dict exists $drivers $net]} {incr depth} {
         lassign [dict get $drivers $net] net inverting
@@ -86,7 +110,12 @@ dict for {gate net} $test_pins {
         lappend closed "$gate ($net)"
     }
 }
-puts "clock gates: [dict size $test_pins], $held_open held open by $scan_enable_port"
+puts "clock gates: [dict size $test_pins], $held_open held open by $scan_enable_port,\
+    [expr {$sram_gates - [llength $sram_open]}] of $sram_gates SRAM gates tied low"
+if {[llength $sram_open]} {
+    puts "FAIL  [llength $sram_open] SRAM clock gates have a test enable that is not tied low:\
+        [join [lrange $sram_open 0 2] {, }]"
+}
 if {[llength $closed]} {
     puts "FAIL  [llength $closed] clock gates have no test enable from $scan_enable_port: [join [lrange $closed 0 2] {, }]"
 }

@@ -89,11 +89,15 @@ include flow/flow.mk
 include flow/base.mk
 include eco/eco.mk
 include eco/lockstep.mk
+include eco/lp.mk
 include flow/eco.mk
+include flow/lp.mk
+include flow/lp/report.mk
 include flow/grade.mk
 include checks/gds.mk
 include checks/checks.mk
 include tests/ring_pair/ring_pair.mk
+include tests/gating/gating.mk
 
 .PHONY: ci signoff release rtl-check model cases bench four-state synth equiv check-floorplan versions clean
 
@@ -101,34 +105,40 @@ include tests/ring_pair/ring_pair.mk
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-# Two designs and a speed grade are built and judged. The frozen design
-# (release 1.0) is built from the checkout and must give the released layout.
-# The delivered design is the selection-hold ECO on that layout, made from the
-# patched copy of the frozen sources (eco/). The 1597.44 MHz grade is a new
-# layout of the delivered design's netlist at the grade's constraints. After
-# the copy is made, the checks of the sources run beside the builds, and then
+# Two designs, a speed grade and the gated design are built and judged. The
+# frozen design (release 1.0) is built from the checkout and must give the
+# released layout. The delivered design is the selection-hold ECO on that
+# layout, made from the patched copy of the frozen sources (eco/). The
+# 1597.44 MHz grade is a new layout of the delivered design's netlist at the
+# grade's constraints. The gated design is the SRAM clock gating ECO on the
+# delivered layout, made from a copy with one more patch (eco/lp/). After the
+# copies are made, the checks of the sources run beside the builds, the
+# delivered and grade results are compared with the released ones, and then
 # the checks of the layouts and the equivalence proofs run side by side. Each
 # group runs in order, leaves its logs under build/ and stops the run on a
 # failure.
-CI_SOURCES      := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep
-CI_BUILD        := base eco-final eco-views frozen
+CI_SOURCES      := bench hold-rtl-check hold-model hold-cases hold-bench hold-four-state hold-ring-pair lockstep \
+                   lp-lockstep lp-gating lp-gating-open
+CI_BUILD        := base eco-final eco-views frozen lp-final lp-views lp-frozen
 CI_GRADE_BUILD  := grade-layout grade-views grade-source
 CI_PLACED       := hold-early hold-check-floorplan hold-check-scan hold-check-targets
 CI_GRADE_PLACED := grade-early grade-check-floorplan grade-check-scan grade-check-targets
 CI_ROUTED       := hold-routed
 CI_GRADE_ROUTED := grade-routed
-CI_PROOFS       := equiv hold-equiv grade-equiv
+CI_LP           := lp-routed lp-gating-netlist
+CI_PROOFS       := equiv hold-equiv grade-equiv lp-equiv
 
-CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs
+CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed ci-routed ci-grade-routed ci-lp ci-proofs
 
 .PHONY: $(CI_GROUPS)
 
-# Both netlists are made first, so that the layouts of the ECO and of the
-# grade, which share the ECO's netlist, can then run side by side.
-ci: versions eco-source
-	$(MAKE) --no-print-directory -j 1 synth eco-synth
+# The netlists are made first, so that the layouts of the ECOs and of the
+# grade, which share the delivered netlist, can then run side by side.
+ci: versions eco-source lp-source
+	$(MAKE) --no-print-directory -j 1 synth eco-synth lp-synth
 	$(MAKE) --no-print-directory -j 3 ci-sources ci-build ci-grade-build
-	$(MAKE) --no-print-directory -j 5 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-proofs
+	$(MAKE) --no-print-directory -j 1 released-check
+	$(MAKE) --no-print-directory -j 6 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-lp ci-proofs
 
 ci-sources:
 	$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
@@ -151,37 +161,46 @@ ci-routed:
 ci-grade-routed:
 	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_ROUTED)
 
+ci-lp:
+	$(MAKE) --no-print-directory -j 1 $(CI_LP)
+
 ci-proofs:
 	$(MAKE) --no-print-directory -j 1 $(CI_PROOFS)
 
-# The whole sign-off runs of both designs and of the speed grade, then the
-# scan and target checks on the three layouts. They take about three hours
-# and most of the machine's memory, so they stay out of CI.
+# The whole sign-off runs of both designs, the speed grade and the gated
+# design, then the scan and target checks on the four layouts. They take
+# about three hours and most of the machine's memory, so they stay out of CI.
 # SIGNOFF_FLAGS=--record renews the run record. Every step runs, and the
 # target fails at the end if any of them failed. SIGNOFF_JOBS=8 suits a
 # machine with nothing else running; a whole run took up to 17 GB with 4.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 
-# While a row of the grade stands in a pending list, the release bars would
-# fail it on that row alone. The grade then runs without them, may end SIGNOFF
-# OPEN, and is reported as not signed off.
+# While a row of the grade or of the gated design stands in a pending list,
+# the release bars would fail it on that row alone. It then runs without them,
+# may end SIGNOFF OPEN, and is reported as not signed off.
 GRADE_NAME    := $(DESIGN)_1597
-GRADE_PENDING  = $(shell cat signoff/pending tb/pending 2> /dev/null | grep -c '^$(GRADE_NAME):')
+LP_NAME       := $(DESIGN)_lp
+pending_rows   = $(shell cat signoff/pending tb/pending 2> /dev/null | grep -c '^$(1):')
 
-signoff: base eco-gds eco-views frozen eco-source grade-gds grade-views grade-source
+# $(call whole_run,CONFIG,NAME) in a recipe that keeps the status
+whole_run = if [ "$(call pending_rows,$(2))" -gt 0 ]; then \
+                signoff run $(1) -j $(SIGNOFF_JOBS) $(filter-out --release,$(SIGNOFF_FLAGS)) || status=1; \
+                echo "$(2) is not signed off: $(call pending_rows,$(2)) of its rows stand in the pending lists"; \
+            else \
+                signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+            fi
+
+signoff: base eco-gds eco-views frozen eco-source grade-gds grade-views grade-source lp-gds lp-views lp-frozen lp-source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(HOLD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	if [ "$(GRADE_PENDING)" -gt 0 ]; then \
-	    signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(filter-out --release,$(SIGNOFF_FLAGS)) || status=1; \
-	    echo "$(GRADE_NAME) is not signed off: $(GRADE_PENDING) of its rows stand in the pending lists"; \
-	else \
-	    signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	fi; \
+	$(call whole_run,$(GRADE_CONFIG),$(GRADE_NAME)); \
+	$(call whole_run,$(LP_CONFIG),$(LP_NAME)); \
 	$(MAKE) --no-print-directory check-scan check-targets || status=1; \
 	$(MAKE) --no-print-directory hold-check-scan hold-check-targets || status=1; \
 	$(MAKE) --no-print-directory grade-check-scan grade-check-targets || status=1; \
+	$(MAKE) --no-print-directory lp-check-scan lp-check-targets || status=1; \
 	exit $$status
 
 # The release run: the whole runs with the release bars, on a clean checkout,
@@ -319,4 +338,5 @@ check-floorplan: $(PLACED_DEF)
 	$(PNR) -log $(CHECKS_DIR)/check_floorplan.log checks/floorplan.tcl
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(RTL_CHECK_DIR) $(EQUIV_DIR) $(CHECKS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) \
+	    $(BUILD)/signoff

@@ -53,7 +53,11 @@ LP_FINAL_FILES    := $(LP_FINAL_ODB) $(LP_FINAL_DEF) $(LP_FINAL_NETLIST) $(LP_FI
 LP_VIEWS_DIR      := $(LP_DIR)/views
 LP_VIEW_FILES     := $(patsubst $(VIEWS_DIR)/%,$(LP_VIEWS_DIR)/%,$(VIEW_FILES))
 
-.PHONY: lp-final lp-gds lp-views
+# The gated design's own views: those that differ from the delivered design's
+LP_VIEWS_KEPT     := $(VIEWS_KEPT)/lp
+LP_VIEWS_OWN      := $(addprefix $(LP_VIEWS_DIR)/,$(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_shift.sdc)
+
+.PHONY: lp-final lp-gds lp-views lp-views-update
 
 lp-final: $(LP_FINAL_FILES)
 lp-gds:   $(LP_FINAL_GDS)
@@ -79,6 +83,10 @@ $(LP_VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_SCRIPTS) $(VIEW_SDC) $(LP_FINAL_FILES)
 $(LP_VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(LP_FINAL_FILES)
 	$(LP_IN_FOLDER) VIEW=$* $(PNR) -log $(LP_DIR)/logs/views_$*.log flow/views.tcl
 	$(LP_IN_FOLDER) VIEW=$* VIEW_READ_BACK=1 $(PNR) -log $(LP_DIR)/logs/views_$*_read_back.log flow/views.tcl
+
+lp-views-update: $(LP_VIEWS_OWN)
+	@mkdir -p $(LP_VIEWS_KEPT)
+	cp $(LP_VIEWS_OWN) $(LP_VIEWS_KEPT)/
 
 # ------------------------------------------------------------------------------
 # Frozen table

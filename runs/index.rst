@@ -33,6 +33,7 @@ grade_start   2026-12-22  5       GDS         -24.5   -2,260.0  +3.9   0        
 grade_swap    2026-12-22  5       GDS         -7.1    -20.1     +3.9   0         0    11,081     grade_1597.rst
 grade_size    2026-12-22  5       GDS         -1.3    -1.3      n/a    0         0    n/a        grade_1597.rst
 grade_layout  2026-12-22  5       GDS         +19.8   0         +2.7   0         0    11,107     grade_1597.rst
+lp_gate       2026-12-23  5       GDS         +27.6   0         +2.3   0         0    11,082     sram_clock_gating.rst
 ============  ==========  ======  ==========  ======  ========  =====  ========  ===  =========  ======================
 
 Placed runs are timed with ideal clocks on a fresh global route, and their hold is not a sign-off figure.
@@ -40,7 +41,8 @@ Runs ci1 and run1_59fa58d are clean checkouts of commits 9c6d533 and 59fa58d reb
 c1a is the layout of commit 6b193fc (the first C1 fix), all three timed by sign-off. Run eco_c5c2db8 is the
 release 1.1 ECO on the rebuilt release 1.0 layout, from a clean checkout of commit c5c2db8, timed by sign-off.
 The runs named grade_start to grade_layout are the 1597.44 MHz grade's start and its three attempts, timed by sign-off at 626.001 ps; the
-second attempt's hold and area were not taken. The other routed runs
+second attempt's hold and area were not taken. Run lp_gate is the SRAM clock gating ECO on the delivered layout
+(build/lp/flow), timed by sign-off. The other routed runs
 are timed on the flow's own extraction after the ECO, and their hold is the worst of func and shift
 at SS and FF. Router DRC counts start with detailed routing. Area is standard-cell area without macros, taps
 and fill, taken from the synthesized netlist for placed runs and from the final database for routed runs.
@@ -52,7 +54,9 @@ Sign-off was run on the routed databases listed below, some with a subset of its
 uses its own extraction, so its slack differs from the table above. The whole runs are recorded in signoff.rst,
 the release run of release 1.0 in release.rst, that of release 1.1 in release_1_1.rst, the runs of release
 1.2, which sign off the frozen design (dse) and the ECO (dse_hold) apart, in eco_patch.rst, and the release
-run of release 1.3, which adds the 1597.44 MHz grade (dse_1597), in release_1_3.rst.
+run of release 1.3, which adds the 1597.44 MHz grade (dse_1597), in release_1_3.rst. The runs of the gated design
+(dse_lp) are recorded in sram_clock_gating.rst, and hold_window ran on the delivered layout, whose routed DEF
+has the SHA-256 digest beginning 2b035cfe, equal to release 1.2's.
 
 =============  ========  ====================================  ==================================  ==========
 Run            Layout    Checks                                Result                              Wall
@@ -85,6 +89,11 @@ record_1597    layout    bench, size, placement, routing,      9 pass, 17 figure
                          exceptions, goals, --record
 release_1_3    85e7acc   every check of dse, dse_hold and      SIGNOFF PASS, 29, 31 and 31 pass    148 min
                          dse_1597, --release
+lp_routed      lp_gate   routing, slack, rebuilt, frozen       all pass                            19 min
+lp_power       lp_gate   power, ir                             both pass, 45.8 mW                  29 min
+hold_window    2b035cfe  power from 32,441.961 ns              pass, 108.7 mW                      24 min
+lp_window      lp_gate   power from 32,441.961 ns              pass, 67.8 mW                       25 min
+whole_lp       lp_gate   every check of dse_lp, --record       SIGNOFF PASS, 30 pass               53 min
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -108,4 +117,6 @@ grade_1597.rst          release 1.3: the 1597.44 MHz grade, its start by    grad
                                                                             record_1597
 release_1_3.rst         release 1.3: release run of the three                release_1_3, ci_85e7acc
                         configurations, leakage of both grades
+sram_clock_gating.rst   release 1.4: the gated design, its measurements,    lp_gate, lp_routed, lp_power,
+                        gates, power by class and checks                    hold_window, lp_window, whole_lp
 ======================  ==================================================  ============================

@@ -30,7 +30,8 @@ Specification and section 10 of the Design Plan, gave ten more, H6 to H15 (secti
 Release 1.2 keeps release 1.0 in the checkout as the frozen design and applies the selection hold to a copy as
 patches (Design Plan, section 11). The review of that arrangement gave four cases, K1 to K4 (section 6).
 Release 1.3 adds a 1597.44 MHz grade of the delivered design (Design Plan, section 12). The review of its plan
-gave five cases, L1 to L5 (section 7).
+gave five cases, L1 to L5 (section 7). Release 1.4 gates each SRAM's clock by its chip enable (Design Plan,
+section 13). The review of its plan gave three cases, M1 to M3 (section 8).
 
 2. Findings
 ===========
@@ -480,7 +481,58 @@ Two of the plan's readings did not hold. The ``kern_ready`` input paths, found s
 11.6 ps, and the first two attempts could not close them (Runs, the grade's record). The layout tool's timing
 read the start 20 ps worse than sign-off's until gate inputs were timed one at a time.
 
-8. Checked and found sound
+8. Review of release 1.4
+========================
+
+The plan of the SRAM clock gating (Design Plan, section 13) was read with the delivered design's RTL, bench, flow
+scripts and records, the macros' and the kit's Liberty and the sign-off command's help. Three cases were found and
+fixed in the plan before the work started.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+M1    The workload run is about 32 us of ring   high      The goal is at most 50 mW over the    power_mw in the whole
+      programming with the core disabled and              whole run. A gating run of the gated  run of dse_lp, make
+      13.3 us of traffic, and its macros are              RTL and of the final netlist counts   lp-gating and
+      accessed 15,744 times (0.9 mW of clock              each macro's clock pulses and chip    lp-gating-netlist (in
+      pin power). Correct gating gives about              enables and fails on a pulse without  CI), make
+      46 mW. A gate open whenever                         chip enable. The traffic-window       lp-gating-open, seen
+      CONTROL.enable is set gives 43.6 x 0.30             power of both designs is recorded.    to fail
+      + 45.2 = 58 mW, which a goal of 60 mW
+      passes, and no port shows it.
+
+M2    eco/eco.mk applies every patch in eco/.   high      The patch lies in eco/lp/, outside    make released-check
+      A patch eco/6_sram_clock_gate.patch                 the delivered copy's glob. The gated  (in CI), seen to fail
+      enters the delivered copy, so                       copy has a list and key of its own.   with the patch in eco/
+      build/eco/synth/dse.v gains eleven                  CI compares the delivered design's
+      gates. That netlist feeds dse_hold and              synthesized netlist and routed DEF
+      dse_1597, the frozen clock tree script              and the grade's routed DEF with the
+      stops on the grade ("no tree buffer                 checksums of release 1.3.
+      within 100 um"), and dse_hold judges
+      gated RTL against an ungated layout.
+
+M3    In a new layout of the gated netlist,     low       A new layout's clock tree hook takes  make lp-check-scan:
+      the frozen scan stage ties the test                 the gated SRAMs out of the frozen     an SRAM gate's test
+      enable of every gate to ``scan_en``.                script's list and builds their        enable must be tied
+      The SRAM gates then clock the macros in             branches, and ties the SRAM gates'    low, seen to fail on a
+      scan shift with chip enable low.                    test enables low again after the      netlist with one on
+      Equivalence holds ``scan_en`` low and               scan stage. The scan check fails on   ``scan_en``
+      does not see it. The frozen clock tree              an SRAM gate whose test enable is
+      script also stops on a gated SRAM.                  not tied low.
+====  ========================================  ========  ====================================  ======================
+
+The checks of M1 to M3 and the copy recipe of K1 were seen to fail once on the gated design. With the gate of
+history bank 0 forced open, the gating run of the gated RTL stopped at its first counted edge with ``gating:
+pulse without chip enable at u_history.g_bank[0].u_sram.u_macro (ce_in 0, time 47.121 ns)``, and counted 66,310
+such pulses, while the bench itself passed. With the patch copied into eco/ as a sixth patch, in a scratch copy of
+the project, the delivered netlist held eleven SRAM gates and ``make released-check`` failed on
+``eco/synth/dse.v: FAILED``. A netlist of the gated layout with one SRAM gate's test enable on ``scan_en`` made
+the scan check print ``FAIL  1 SRAM clock gates have a test enable that is not tied low``. A context line of the
+gated patch changed in a scratch copy stopped the gated copy's recipe with ``Hunk #1 FAILED at 15``, and no key
+was written. The third attempt of the plan, for which M3's clock tree hook was meant, was not needed and was not
+made.
+
+9. Checked and found sound
 ==========================
 
 The first check recomputed the following and found them sound: the stage budget at SS, clock-gate enables
@@ -506,3 +558,12 @@ The review of release 1.3 found these sound: the slack arithmetic (52.2 ps lost)
 period against its rounding, the equal footprints and pins of L and SL cells, whose GDS differ only in the
 threshold-voltage implants, the SLVT room up to 32%, the SRAM input paths, the clock insertion check, scan
 shift, the abstract, and the latency and lane-cycle goals.
+
+The review of release 1.4 found these sound: the clock-pin energy (1.345 pJ on each edge, 3.97 mW a macro and
+43.6 mW for the eleven), the setup of the gate enables at SS, the gate's size, the SRAM advance and hold with an
+ICGx4 in place of the pin-side BUFx12, the read data after a cycle without a read, scan shift, both resets, the
+core enable, the first cycle after reset, and equivalence and gate-level simulation with gated macro clocks. One
+reading did not hold in size. The review expected the gate to delay the SRAM clocks by about 6.5 ps at FF, and
+the routed layout delays them by 6 to 16 ps, so the smallest advance at FF is 5.0 ps (history bank 1) and the
+worst SRAM input hold at FF in sign-off is +2.3 ps (kernel SRAM 1), both still positive (Runs, the gated
+design's record).

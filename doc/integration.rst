@@ -15,7 +15,9 @@ The block handed over is release 1.0 with the selection-hold ECO, which adds CON
 Specification, section 4.5) as a functional ECO on the routed layout of release 1.0. Figures that depend on the
 layout are read from the hand-off views and reports of that layout, the ECO layout below, which equals the layout
 of release 1.1 byte for byte. The views are built from it by ``make eco-views`` and are committed with the
-design.
+design. Release 1.3 adds a 1597.44 MHz grade of that design with a layout of its own, and release 1.4 a gated
+design, in which each SRAM's clock is gated by its chip enable, as a functional ECO on the ECO layout. Sections
+12 and 13 give the configuration and views that go with each layout.
 
 2. Outline and placement
 ========================
@@ -105,8 +107,8 @@ signals and M8 and M9 for its own grid, so no wiring of the chip may cross it on
 
 The static IR drop limit of the Design Plan, section 9.3, is measured from the block's own M9 pins. The drop
 in the chip's grid up to those pins adds to it and must fit within the chip's own share of the supply budget.
-The SRAM power is an estimate, and the total power of the sustained workload is given in the Design Plan,
-section 9.4.
+The SRAM power is an estimate, and the total power over the whole workload run, which is mostly boot with the
+core disabled, is given in the Design Plan, section 9.4, and that of the gated design in section 13.2.
 
 5. Clocks
 =========
@@ -470,3 +472,34 @@ misplaces the other's port registers by up to 68 ps. Its scan chains are stitche
 shift check of ``make grade-check-scan`` traces them in its final netlist.
 
 The figures of the sections before this one belong to the standard grade.
+
+13. Gated design
+================
+
+In the gated design each SRAM's clock runs only in the cycles in which the SRAM is read or written. An ICGx4 at
+each SRAM's clock pin, enabled by the SRAM's chip enable, takes the place of the buffer that drove the pin, and
+its test enable is tied low, so the SRAMs stay stopped in scan shift. The function, ports, outline, pins, pin
+order, abstract and functional constraints are those of the standard grade, and every other cell keeps its
+place, so a chip can take it into the same place. Its clock tree keeps the standard grade's register arrivals,
+and the SRAMs are clocked later by the gate's delay. The gated design runs at 1474.56 MHz only, since the
+1597.44 MHz grade has no gating. Each layout goes with the configuration and views below, and a GDS, netlist and
+SPEF belong to the layout whose timing models were loaded.
+
+==================  ===========================  ===============================  ==========================
+Item                Standard grade               1597.44 MHz grade                Gated design
+==================  ===========================  ===============================  ==========================
+Configuration       signoff/dse_hold.toml        signoff/dse_1597.toml            signoff/dse_lp.toml
+Abstract (LEF)      views/dse.lef                views/dse.lef                    views/dse.lef
+Timing model, SS    views/dse_slow.lib           views/1597/dse_slow.lib          views/lp/dse_slow.lib
+Timing model, FF    views/dse_fast.lib           views/1597/dse_fast.lib          views/lp/dse_fast.lib
+Constraints, func   views/dse_func.sdc           views/1597/dse_func.sdc          views/dse_func.sdc
+Constraints, shift  views/dse_shift.sdc          views/1597/dse_shift.sdc         views/lp/dse_shift.sdc
+Layout (GDS)        build/eco/flow/6_final.gds   build/grade/layout/6_final.gds   build/lp/flow/6_final.gds
+Netlist             build/eco/flow/6_final.v     build/grade/layout/6_final.v     build/lp/flow/6_final.v
+Parasitics          build/eco/flow/6_final.spef  build/grade/layout/6_final.spef  build/lp/flow/6_final.spef
+==================  ===========================  ===============================  ==========================
+
+The gated design's timing models differ from the standard grade's in the minimum pulse width of ``clk`` and in
+small figures, and its shift constraints in the reference pins of the port budgets, which name the register
+nearest the mean clock arrival. Its SRAM power is the figure of the Design Plan, section 13.2, and its clock
+gates are reported in the run record of the gated design.

@@ -57,6 +57,11 @@ next in frequency order, in bits 63:32. Coefficient c of ``kern_data`` is in bit
 ``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled. ``scan_out`` is driven by the
 scan chains, which are stitched in the layout, and is 0 in the RTL.
 
+In the gated design of release 1.4 (``dse_lp``), each SRAM's clock runs only in the cycles in which the SRAM is
+read or written, and so never in test mode or in reset. Its ports behave as in the delivered design in every
+cycle. Only its power differs, and its layout, timing models and views are its own (Integration Notes, section
+11).
+
 With ``test_mode`` high and ``scan_en`` low the logic runs as in operation, except for the following. The core
 is in reset at every edge at which ``rst_n`` is low and leaves it when ``rst_n`` rises, so a reset can cover a
 single edge, and it clears the flags like any core reset. The SRAMs are neither read nor written. A kernel write

@@ -31,7 +31,8 @@ implementation behind it.
 The delivered design is release 1.0 with the selection-hold ECO. The ECO adds one function, selection hold
 (section 10), and is made on the routed layout of release 1.0, which the repository keeps as the frozen design
 (section 11). Sections 2 to 9 describe release 1.0, with what the ECO adds marked (ECO), and section 10 gives
-the function and the ECO in full.
+the function and the ECO in full. Sections 11 and 12 keep the frozen design in the checkout and add a
+1597.44 MHz grade, and section 13 adds a configuration with the SRAM clocks gated by their chip enables.
 
 2. Units
 ========
@@ -595,9 +596,10 @@ five for any gap between symbols, and the schedule plans none.
 
 The SRAM power at full rate is taken from the specification's estimates per macro: 8 x 2 mW + 3 x 3.5 mW =
 26.5 mW, about 38 mA at 0.7 V. It rests on the typical-only macro model and is an estimate. The power of the
-cells comes from the activity of the sustained workload and is entered in section 9.4. The static IR drop must
-stay within 3% of the supply on each of VDD and VSS, 21 mV at the typical corner's 0.7 V, measured from the
-block's M9 supply pins.
+cells comes from the activity of the workload run and is entered in section 9.4. That run is mostly boot, with
+the core disabled for about two thirds of it (section 13.2), so its power is a figure over the whole run and
+not a sustained one. The static IR drop must stay within 3% of the supply on each of VDD and VSS, 21 mV at the
+typical corner's 0.7 V, measured from the block's M9 supply pins.
 
 9.4 Status
 ----------
@@ -624,7 +626,7 @@ Scan chain lengths              16 chains within 5% (limit)                   73
 Cycles between estimates        2,458 at five lanes, N = 1024 (derived)       2,458
 Update latency, short symbols   14 cycles (derived)                           14
 SRAM power                      26.5 mW (estimate)                            71.6 mW, estimate
-Total power, workload                                                         88.8 mW, estimate
+Total power, whole workload     whole run, mostly boot (section 13.2)         88.8 mW, estimate
 Static IR drop                  at most 3% (limit)                            0.51%, estimate
 ==============================  ============================================  ==========================
 
@@ -1015,3 +1017,134 @@ equivalence checks.
 Release 1.3 is signed off when the three configurations give SIGNOFF PASS in one release run on a clean
 checkout, the frozen checks included, and the scan and target checks pass on the three layouts. The release
 run of commit 85e7acc did so in 148 minutes (run record of release 1.3).
+
+13. Release 1.4: SRAM clock gating
+==================================
+
+13.1 Gated design
+-----------------
+
+In the delivered design the clock pins of the eleven SRAMs hang on the register tree and toggle in every cycle.
+The macros' timing view charges 1.345 pJ on each clock edge with no chip-enable condition, so each macro takes
+3.97 mW at 1474.56 MHz whether or not it is accessed, 43.6 mW for the eleven. Release 1.4 gates each SRAM's
+clock by its own chip enable. The function, the ports, the outline, the pins and the pin order are those of
+release 1.2, and the frozen design, the delivered design and the speed grade stay signed off and buildable as
+they are. The speed grade does not get the gating in this release. The gated design has its own configuration,
+copy, layout and views, under the names below.
+
+====================  ==============================================================================
+Item                  Name
+====================  ==============================================================================
+Configuration         signoff/dse_lp.toml, name ``dse_lp``, with the locked signoff/dse_lp.limits.toml
+                      (the limits of signoff/dse.limits.toml and a power goal)
+Clocks and modes      those of the delivered design, with constraints/func.sdc and constraints/shift.sdc
+Patch                 eco/lp/1_sram_clock_gate.patch, outside the delivered copy's glob (Design Review, M2)
+Gated copy            build/lp/source: the five patches of release 1.2, then eco/lp/, with a list and key of
+                      its own, by the recipe of Design Review K1
+Design description    build/lp/design.json, written by flow/eco/description.py
+Layout                build/lp/flow
+Hand-off views        views/lp for the views that differ from the delivered design's
+Pending key           ``dse_lp:``
+====================  ==============================================================================
+
+Each SRAM wrapper puts the macro's clock behind a ``dse_clock_gate``. Its enable is the macro's chip enable
+(``enable & ~test_mode``), which also stays on ``ce_in``, and its test enable is tied low. A macro whose chip
+enable is low does nothing on a clock edge, so the block is the same at every port in every cycle, and the
+macro's clock runs only in the cycles in which it is accessed, never in test mode or in reset. The macros'
+read data is used only after a read, and the hold registers and the loader's read register load only then, so
+the data that a stopped macro keeps on ``rd_out`` is never used.
+
+13.2 Power budget
+-----------------
+
+The workload run is mostly boot. Ring programming (72 register writes and 144 kernel writes) takes 32.4 us with
+the core disabled, and the eight symbols then take 13.6 us, so the core is enabled for 30% of the 46.0 us run,
+and 88.8 mW is a figure over the whole run. In that run the macros are accessed 15,744 times (11,264 history
+reads, 4,096 history writes, 240 kernel reads and 144 kernel writes), which at 2.69 pJ a clock pulse is 0.9 mW.
+The budget of the gated design is derived below.
+
+============================================================  ==========
+Item                                                          mW
+============================================================  ==========
+Delivered design, whole workload run                          88.8
+SRAM clock pins, clocked in every cycle                       -43.6
+SRAM clock pins, clocked at each access                       +0.9
+Gated design, whole workload run (estimate)                   46.1
+Goal (locked limit)                                           at most 50
+Gate open whenever the block is enabled (Design Review, M1)   about 58
+============================================================  ==========
+
+The gated layout measured 45.8 mW over the whole run, and 67.8 mW over the traffic window against the delivered
+design's 108.7 mW (Runs, the gated design's record). The goal is judged over the whole workload run, as 88.8 mW
+was, and the configuration sets no workload or window of its own. The power of both designs over the traffic window, from the CONTROL write that enables the block to
+the end of the run, is recorded beside it. In a sustained symbol stream a history bank is accessed in about
+13% of the cycles and a kernel SRAM in at most 2%. The saving rests on the macro model's clock energy, which has
+no chip-enable condition. A compiled memory whose clock energy depends on its chip enable would save less.
+
+13.3 ECO
+--------
+
+The gating is a functional ECO on the delivered design's routed database, by the method of release 1.1. The
+gated RTL is synthesized by the ECO's own script, and flow/lp/cones.py compares its netlist with the delivered
+one: each macro must have one gate, clocked from ``clk``, enabled by the net on the macro's chip enable, with
+its test enable tied low, and the delivered netlist must clock every macro from ``clk``. Only the new cells are
+placed, in free sites at each SRAM's clock pin, with every start cell locked. Each gate is an ICGx4, the
+smallest gate within the 60 ps clock slew limit at the macro's 25 fF clock pin, and takes the place of the
+branch's pin-side BUFx12 (runs/sram_clocks.rst describes the two buffers of each branch). Its clock comes from
+the long wire of the branch, its enable from the net that drives ``ce_in``, and its test enable from a tie cell
+of its own. The changed nets are routed again, and the fill, final and view steps of the delivered ECO run in
+build/lp/flow.
+
+The gate adds its delay to the SRAM's clock, so it takes from the advance that protects the SRAM's input hold.
+flow/lp/sram_timing.tcl reports each SRAM's advance, input hold and setup, read setup, clock slew and gate at SS
+and FF, one corner a session, before and after. A second attempt, tapping the branch from an earlier tree
+buffer or repairing hold at the SRAM inputs, would follow only if hold or setup at an SRAM failed. A third, a
+new layout of the gated netlist from the same floorplan script, would need a clock tree hook that takes the gated
+SRAMs out of the frozen script's list and builds their branches, and would tie the SRAM gates' test enables low
+again after the scan stage (Design Review, M3).
+
+13.4 Sign-off
+-------------
+
+The gated design's configuration differs from that of the delivered design in the items below.
+
+====================  ==========================================================================================
+Item                  dse_lp (signoff/dse_lp.toml)
+====================  ==========================================================================================
+Limits                signoff/dse_lp.limits.toml: signoff/dse.limits.toml and power at most 50 mW over the
+                      whole workload run
+Synthesized netlist   build/lp/synth/dse.v, the gated copy's
+Layout                build/lp/flow/6_final.def and .gds
+[frozen] table        against build/eco/flow/6_final.def: ports, pins, pin order, outline and placement, with the
+                      replaced buffers under except (signoff/dse_lp_frozen.toml, generated from the ECO's list)
+ECO goals             cells moved 0; cells resized, added and removed and nets rerouted at most twice the first
+                      routed figures, as regression bounds
+Rebuilt files         views/lp/dse_slow.lib, dse_fast.lib and dse_shift.sdc, and views/dse.lef and
+                      views/dse_func.sdc against the gated design's abstract and functional constraints
+====================  ==========================================================================================
+
+Beside sign-off's checks, the gated design has the proofs and runs below.
+
+==============================  ==================================================================================
+Item                            Arrangement
+==============================  ==================================================================================
+Equivalence                     the gated RTL against its synthesized netlist, and that against the final netlist
+                                (make lp-equiv)
+Lockstep run                    the delivered RTL against the gated RTL, every output in every cycle, with
+                                selection hold clear and set in every CONTROL write (make lp-lockstep)
+Gating run                      the workload run of the gated RTL and of the final netlist, which counts each
+                                macro's clock pulses and chip enables and fails on a pulse without chip enable
+                                (make lp-gating, lp-gating-netlist), seen to fail with one gate held open (make
+                                lp-gating-open)
+Scan, floorplan, targets        make lp-check-scan, lp-check-floorplan and lp-check-targets; the scan check
+                                fails on an SRAM gate whose test enable is not tied low
+Released results                make released-check: the delivered design's synthesized netlist and routed DEF and
+                                the grade's routed DEF against the checksums of release 1.3 (Design Review, M2)
+==============================  ==================================================================================
+
+A mutant that holds a gate's enable high shows at no port, only in power. ``make signoff`` and ``make release``
+run ``dse``, ``dse_hold``, ``dse_1597`` and ``dse_lp`` whole, then the scan and target checks on the four
+layouts. While a ``dse_lp:`` row stands in a pending list, they run the gated design without the release bars
+and print that it is not signed off. CI builds the gated layout and views and runs its routed (routing, slack,
+rebuilt views and frozen) checks, its equivalence proofs, the lockstep run, the gating runs and the comparison
+with the released results.

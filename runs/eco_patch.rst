@@ -142,7 +142,7 @@ hold slack, FF                            +3.9 ps                 +3.9 ps
 scan shift setup / hold                   +1.75 ns / +3.9 ps      +1.75 ns / +3.9 ps
 placed cells                              69,691                  69,691
 synthesized cells                         63,335                  63,335
-power, sustained workload                 88.8 mW                 88.8 mW
+power, whole workload run                 88.8 mW                 88.8 mW
 static IR drop                            0.51%                   0.51%
 scan chains                               736 to 745 flops        736 to 745 flops
 clock skew, sign-off / own check          20.4 / 22.05 ps         20.4 / 22.05 ps

@@ -158,9 +158,9 @@ with the release bars (31 passed), and its record check found the grade's figure
 
 The grade is set beside the standard grade below. The standard grade's figures are those of release 1.2
 (release run of commit 8c5c887) and the grade's those of run whole_1597, both repeated by the release run of
-release 1.3 (commit 85e7acc; Release Run of dse 1.3, section 3). Leakage is the sum of the standard cells' leakage in the power
-check's per-instance figures of that release run, and cells by flavor come from the target checks of the same
-run.
+release 1.3 (commit 85e7acc; Release Run of dse 1.3, section 3). Leakage is the standard cells' share of the
+power check's per-instance figures of that release run, without the SRAMs' 1.42 mW, and cells by flavor come
+from the target checks of the same run.
 
 ========================================  ============================  ============================
 Figure                                    Standard grade (dse_hold)     1597.44 MHz grade (dse_1597)
@@ -172,8 +172,8 @@ scan shift setup / hold                   +1.75 ns / +3.9 ps            +1.79 ns
 placed cells                              69,691                        69,894
 cells by flavor, LVT / SLVT               63,714 / 5,977 (8.6%)         57,917 / 11,977 (17.1%)
 cell area                                 11,081 um2                    11,107 um2
-power, sustained workload                 88.8 mW                       96.2 mW
-leakage of the standard cells             1.60 mW                       1.70 mW
+power, whole workload run                 88.8 mW                       96.2 mW
+leakage of the standard cells             0.180 mW                      0.281 mW
 static IR drop                            0.51%                         0.52% (3.61 mV)
 clock skew, sign-off                      20.4 ps                       16.3 ps
 port register skew                        6.6 ps                        5.5 ps
@@ -192,7 +192,8 @@ margin, so a still faster grade would first need hold repair of its own.
 
 The following was not judged. The second attempt's frozen table was not generated, since the attempt was not
 signed off. The first attempt's leakage and power were not run, so the threshold-voltage swap's cost in leakage
-is not known. The new layout's SLVT share (17.1% against 8.6%) costs 6% of the standard cells' leakage
-(1.70 against 1.60 mW, release run of release 1.3). Power, IR drop and
+is not known. The new layout's SLVT share (17.1% against 8.6%) costs 56% of the standard cells' leakage
+(0.281 against 0.180 mW, release run of release 1.3), 0.1 mW, which first stood here as 6% because the sums
+included the SRAMs' leakage. Power, IR drop and
 every path through an SRAM rest on the SRAMs' typical-only models and are estimates. The SRAM power at full rate
 is the specification's figure scaled by 52/48.

@@ -71,10 +71,12 @@ whole_1597 and to the CI builds).
 3. Leakage of both grades
 =========================
 
-The power check writes each instance's power at its own corner into power/instances.tsv. Summed over the
-standard cells, leakage is 1.60 mW in the standard grade (dse_hold) and 1.70 mW in the grade, whose
-SLVT share is 17.1% against 8.6%. The sums were taken from this run's files with awk; they leave out the SRAMs,
-whose power comes from the specification's figures.
+The power check writes each instance's power at its own corner into power/instances.tsv, and its figure
+leakage_power_mw is the sum over all instances. That sum is 1.60 mW in the standard grade (dse_hold) and 1.70 mW
+in the grade. It includes the eleven SRAMs' leakage from their timing views, 0.129 mW each and 1.42 mW in all.
+The standard cells alone leak 0.180 mW in the standard grade and 0.281 mW in the grade, whose SLVT share is
+17.1% against 8.6%. This record first gave 1.60 and 1.70 mW as the standard cells' leakage. The split was
+taken from this run's files by flow/lp/power_classes.py (record of the gated design).
 
 4. What was not judged
 ======================

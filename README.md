@@ -17,6 +17,28 @@ the picture was first drawn from (whole sign-off run of commit c5c2db8).
 
 ## Status
 
+**Release 1.4, the gated design `dse_lp`, is built and judged, and its release run is open.** It gates each SRAM's
+clock by its own chip enable, as a functional ECO on the delivered layout, in a configuration of its own
+(signoff/dse_lp.toml) with the locked goal of at most 50 mW over the whole workload run (Design Plan, section 13;
+[runs/sram_clock_gating.rst](runs/sram_clock_gating.rst)). The function, ports, outline, pins, pin order and
+every placed cell of the delivered design are kept, and eleven ICGx4 gates with tie cells replace the buffers at
+the SRAM clock pins. The first attempt met every check, so the plan's second and third attempts were not made.
+The table gives the main figures of the gated design against the delivered one.
+
+| Figure | Delivered (dse_hold) | Gated (dse_lp) | Source of the gated figure |
+|---|---|---|---|
+| Power, whole workload run (goal at most 50 mW) | 88.8 mW | 45.8 mW | run lp_power |
+| Power, traffic window (core enabled) | 108.7 mW | 67.8 mW | runs hold_window, lp_window |
+| SRAM clock pins, whole run | 43.6 mW | 0.9 mW | power by class |
+| Setup slack, SS / hold slack, FF (func) | +27.6 / +3.9 ps | +27.6 / +2.3 ps | run lp_routed |
+| Smallest SRAM clock advance at FF | 19.2 ps | 5.0 ps | SRAM timing report |
+| Cells added, removed, moved, resized; nets rerouted | | 22, 11, 0, 0; 57 | run lp_routed, frozen |
+| Static IR drop | 0.51% | 0.33% | run lp_power |
+
+The release 1.3 figures of the delivered design come from its release run, and the gated design's from the runs
+named, on the gated layout built from this checkout. Release 1.3 stays the hand-off until a release run of all
+four configurations passes. The speed grade has no gating in this release.
+
 **Release 1.3 is commit 85e7acc**, signed off by its release run on a clean checkout (`make release`): SIGNOFF
 PASS for dse (29 passed), dse_hold (31 passed) and dse_1597 (31 passed), the frozen checks included, and the
 scan and target checks passed on the three layouts ([runs/release_1_3.rst](runs/release_1_3.rst)). Commits after
@@ -85,7 +107,7 @@ model, so they are estimates.
 | Signal routing M2 to M7, M8 and M9 for power | M7 top signal layer | M7 | S, routing |
 | SLVT share of cells | at most 32% | 8.6% | C, check-targets |
 | Static IR drop per rail | at most 3% | 0.51% (3.55 mV), an estimate (SRAM power from the specification) | S, ir |
-| Power, sustained workload | | 88.8 mW, an estimate | S, power |
+| Power over the whole workload run, which is mostly boot with the core disabled | | 88.8 mW, an estimate | S, power |
 | Port register skew | within 30 ps | 6.6 ps | S, clocks |
 | Update latency, last accumulation to first kernel beat | at most 26 cycles | 14 cycles | S, bench |
 | Lane-cycles per 1,024-pilot symbol | at most 12,400 | 2,458 x 5 = 12,290 | S, goals |
@@ -119,8 +141,8 @@ from the grade's scan and target checks in that release run.
 | SLVT share of cells | at most 32% | 17.1% | C, grade-check-targets |
 | Clock skew / insertion | 30 ps / half the period | 13.4 ps / 227.8 ps | C, grade-check-targets |
 | Static IR drop per rail | at most 3% | 0.52% (3.61 mV), an estimate | S, ir |
-| Power, sustained workload at 626.001 ps | | 96.2 mW, an estimate | R, power |
-| Leakage of the standard cells, grade / standard grade | | 1.70 / 1.60 mW | R, power (instances summed) |
+| Power over the whole workload run at 626.001 ps | | 96.2 mW, an estimate | R, power |
+| Leakage of the standard cells, grade / standard grade | | 0.281 / 0.180 mW; the SRAMs add 1.42 mW to each | R, power (instances summed) |
 | Port register skew | within 30 ps | 5.5 ps | S, clocks |
 | Update latency / lane-cycles per symbol | 26 cycles / 12,400 | 14 / 12,290 | S, bench, goals |
 | Testbench on RTL and on the grade's netlists, at its period | all pass | 12 of 12, gate-level 24 of 24 | S and R, bench, gatesim |
@@ -135,25 +157,29 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It makes the patched copy, then runs two groups side by side. The first checks the sources: sign-off's lock,
-design and bench checks of the frozen design, and for the ECO's copy the RTL lint, the model's self-test and
-case check, sign-off's bench, mutants and coverage, the four-state reset run, the ring-pair unit bench and the
-lockstep run of the frozen and the patched RTL. The second builds the layouts: synthesis and layout of the frozen
-design with its checksum, the ECO's synthesis and steps through routing and fill, the final files, views and
-frozen table, and the 1597.44 MHz grade's layout and views. Then sign-off's early check, the floorplan, scan shift
-and target checks, and sign-off's routing, slack, rebuilt-view and frozen checks run on the ECO's layout and on
-the grade's, beside the equivalence proofs of the frozen design, the ECO and the grade. Each partial sign-off
-run takes four cores (`CHECK_JOBS`). On a clean checkout of commit 85e7acc, whose CI rules are those of this
-checkout, CI passed in 31.8 minutes (1,907 s) on 15 cores with 8 threads per tool, alone on the machine, with at
-most 32.4 GB of the 48 GB in use (sampled every 5 s), and on a clean checkout of commit 91954a5, which changes only
-documents, in 37.6 minutes (2,259 s, at most 33.6 GB), its routed checks taking 22 minutes against 18. Both are
-within the 41 minutes that the plan allows for release 1.3, and 1.8 and 7.6 minutes over the aim of 30. Before that commit each partial run took every core, and in CI
-the router check of the grade's layout was killed for want of memory while the ECO's ran beside it.
+It makes the patched copy and the gated copy, synthesizes the frozen, delivered and gated designs, and then runs
+three groups side by side. The first checks the sources: sign-off's lock, design and bench checks of the frozen
+design, and for the ECO's copy the RTL lint, the model's self-test and case check, sign-off's bench, mutants and
+coverage, the four-state reset run, the ring-pair unit bench and the lockstep run of the frozen and the patched
+RTL, then the lockstep run of the delivered and the gated RTL with hold clear and set, and the gating runs of the
+gated RTL (one of them with a gate held open, which must fail). The second builds the layouts: synthesis and
+layout of the frozen design with its checksum, the ECO's steps through routing and fill, the final files, views
+and frozen table, and then the gated design's gates, routing, final files, views and frozen table on the ECO's
+layout. The third builds the 1597.44 MHz grade's layout and views. `make released-check` then compares the
+delivered design's synthesized netlist and routed DEF and the grade's routed DEF with release 1.3's
+([flow/released.sha256](flow/released.sha256)). Last, sign-off's early check, the floorplan, scan shift and target
+checks run on the ECO's layout and on the grade's, and sign-off's routing, slack, rebuilt-view and frozen checks
+on the ECO's, the grade's and the gated design's layouts, beside the gating run of the gated final netlist and the
+equivalence proofs of the four netlists. Each partial sign-off run takes four cores (`CHECK_JOBS`). With the gated design's steps added, CI has not yet been timed on a clean
+checkout. Release 1.3's CI rules passed in 31.8 and 37.6 minutes on clean checkouts of commits 85e7acc and 91954a5,
+at most 33.6 GB in use.
 
-`make signoff` rebuilds both designs and the grade from a clean checkout to GDS and the hand-off views, runs the
-whole sign-off of the three configurations, and then the project's scan and target checks on the three layouts.
+`make signoff` rebuilds both designs, the grade and the gated design from a clean checkout to GDS and the hand-off
+views, runs the whole sign-off of the four configurations, and then the project's scan and target checks on the
+four layouts.
 `make release` does the same with the release bars, under which nothing may be open. While a row of the grade
-stands in a pending list, both run the grade without the bars and print that it is not signed off.
+or of the gated design stands in a pending list, both run that configuration without the bars and print that it
+is not signed off.
 The whole runs stay out of CI. The grade's two earlier attempts stay buildable for their record
 (`make grade-swap grade-size grade-attempts`), and `make grade-gds-layers grade-gds-layers-fault` compares the
 first attempt's GDS with the delivered one layer by layer. The tools and the step each one runs are listed in
@@ -183,6 +209,9 @@ before its escaped-names fix and differed from them by up to 0.03 ps.
 | 1597.44 MHz grade: timing models and constraints | views/1597/ (`make grade-views grade-views-update`) | yes |
 | 1597.44 MHz grade: abstract | equal to views/dse.lef, compared by its sign-off | no |
 | 1597.44 MHz grade: GDS, netlist and SPEF | build/grade/layout/6_final.gds, .v, .spef (`make grade-gds grade-layout`) | no |
+| Gated design: timing models and shift constraints | views/lp/ (`make lp-views lp-views-update`) | yes |
+| Gated design: abstract and functional constraints | equal to views/dse.lef and views/dse_func.sdc, compared by its sign-off | no |
+| Gated design: GDS, netlist and SPEF | build/lp/flow/6_final.gds, .v, .spef (`make lp-gds lp-final`) | no |
 | Run records | [runs/](runs/index.rst) | yes |
 
 The project needs these tools on the machine:
@@ -198,14 +227,14 @@ The project needs these tools on the machine:
 | rtl/ | SystemVerilog RTL of the frozen design, one module per file |
 | tb/ | self-checking top-level testbench of the frozen design |
 | model/ | bit-exact reference model and case generator of the frozen design |
-| tests/cases/ | generated test cases; tests/four_state/ the four-state reset run; tests/ring_pair/ the unit bench of two ring nodes |
-| eco/ | the selection hold as patches on the frozen sources, and the make rules that apply and test them |
+| tests/cases/ | generated test cases; tests/four_state/ the four-state reset run; tests/ring_pair/ the unit bench of two ring nodes; tests/gating/ the gating run of the gated design |
+| eco/ | the selection hold as patches on the frozen sources, and the make rules that apply and test them; eco/lp/ the SRAM clock gating patch of the gated design |
 | constraints/ | SDC by mode (func, shift), and func_1597.sdc of the 1597.44 MHz grade |
-| flow/ | layout scripts by stage, settings, pin order; flow/eco/ the ECO's steps; flow/grade/ and flow/grade.mk the grade's |
+| flow/ | layout scripts by stage, settings, pin order; flow/eco/ the ECO's steps; flow/grade/ and flow/grade.mk the grade's; flow/lp/ and flow/lp.mk the gated design's |
 | tools/ | everything that names the team's tools |
 | checks/ | own checks of targets that sign-off does not measure |
-| signoff/ | sign-off configurations of the frozen design, the ECO and the grade, and the locked limits |
-| views/ | hand-off views of the ECO, generated by `make eco-views` and `make eco-views-update`; views/1597/ those of the grade |
+| signoff/ | sign-off configurations of the frozen design, the ECO, the grade and the gated design, and the locked limits |
+| views/ | hand-off views of the ECO, generated by `make eco-views` and `make eco-views-update`; views/1597/ those of the grade; views/lp/ those of the gated design that differ from the ECO's |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
@@ -226,8 +255,9 @@ Nothing is open against the specification's limits. The following are listed for
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
   whole, since no such row stood.
-- The grade's leakage (1.70 mW) is 6% over the standard grade's (1.60 mW), read by summing sign-off's power
-  figures per instance; the first attempt's leakage was not taken.
+- The grade's standard cells leak 0.281 mW, 56% more than the standard grade's 0.180 mW, read from sign-off's
+  power figures per instance without the SRAMs' 1.42 mW. Release 1.3's records first gave 1.70 and 1.60 mW for
+  the standard cells, sums that included the SRAMs. The first attempt's leakage was not taken.
 
 - The frozen design is held by the lock check, its routed DEF checksum and its equivalence proofs. A tool update
   that moves the checksum stops the ECO, and the frozen design would then need a release of its own. In CI the

@@ -139,9 +139,11 @@ hold-check-floorplan: $(ECO_PLACE_DEF) $(ECO_NETLIST)
 
 # Wiring and slack of the ECO's layout with freshly extracted parasitics, the
 # committed views and frozen table against those just built, and the layout
-# against the frozen one.
+# against the frozen one. CI narrows the checks (ROUTED_CHECKS).
+ROUTED_CHECKS ?= routing,slack,rebuilt,frozen
+
 hold-routed: $(ECO_FINAL_DEF) $(ECO_VIEW_FILES) $(ECO_FROZEN) $(ECO_DESCRIPTION)
-	signoff run $(HOLD_CONFIG) --only routing,slack,rebuilt,frozen -j $(CHECK_JOBS) -D layout=$(ECO_FINAL_DEF) \
+	signoff run $(HOLD_CONFIG) --only $(ROUTED_CHECKS) -j $(CHECK_JOBS) -D layout=$(ECO_FINAL_DEF) \
 	    --out $(BUILD)/signoff/hold_routed
 
 hold-equiv: $(ECO_NETLIST) $(ECO_FINAL_NETLIST)

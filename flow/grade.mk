@@ -104,7 +104,7 @@ grade-check-floorplan: $(GRADE_PLACED_DEF) $(ECO_NETLIST)
 # the committed views against those just built, and the layout against the
 # delivered one
 grade-routed: $(GRADE_FINAL_DEF) $(GRADE_VIEW_FILES) $(GRADE_DESCRIPTION)
-	signoff run $(GRADE_CONFIG) --only routing,slack,rebuilt,frozen -j $(CHECK_JOBS) -D layout=$(GRADE_FINAL_DEF) \
+	signoff run $(GRADE_CONFIG) --only $(ROUTED_CHECKS) -j $(CHECK_JOBS) -D layout=$(GRADE_FINAL_DEF) \
 	    --out $(BUILD)/signoff/grade_routed
 
 grade-equiv: $(ECO_NETLIST) $(GRADE_FINAL_NETLIST)

@@ -239,6 +239,10 @@ Targets                             SLVT share 8.58%, clock skew 22.05 ps, inser
                                     (``make lp-check-targets``)
 Released results                    the delivered netlist and DEF and the grade's DEF equal release 1.3's
                                     (``make released-check``)
+Pending rows                        in a scratch clone, make counted 1 ``dse_lp:`` row with a scratch
+                                    ``dse_lp:slack`` row in signoff/pending and 0 without it, and the lock
+                                    check failed on a scratch ``dse_hold:slack`` row (``fail pending: 1
+                                    pending rows are not on the locked list``)
 ==================================  ==========================================================================
 
 6. What the Saving Rests On and What Was Not Judged

@@ -168,9 +168,11 @@ and frozen table, and then the gated design's gates, routing, final files, views
 layout. The third builds the 1597.44 MHz grade's layout and views. `make released-check` then compares the
 delivered design's synthesized netlist and routed DEF and the grade's routed DEF with release 1.3's
 ([flow/released.sha256](flow/released.sha256)). Last, sign-off's early check, the floorplan, scan shift and target
-checks run on the ECO's layout and on the grade's, and sign-off's routing, slack, rebuilt-view and frozen checks
-on the ECO's, the grade's and the gated design's layouts, beside the gating run of the gated final netlist and the
-equivalence proofs of the four netlists. Each partial sign-off run takes four cores (`CHECK_JOBS`). With the gated design's steps added, CI has not yet been timed on a clean
+checks run on the ECO's layout and on the grade's, sign-off's rebuilt-view and frozen checks on both, and its
+routing, slack, rebuilt-view and frozen checks on the gated design's layout, beside the gating run of the gated
+final netlist and the equivalence proofs of the four netlists. The routing and slack of the ECO's and the grade's
+layouts are not repeated in CI, because the released-check finds both layouts equal byte for byte to those that
+the release run of release 1.3 signed off; with all three routed checks side by side, CI ran out of memory. Each partial sign-off run takes four cores (`CHECK_JOBS`). With the gated design's steps added, CI has not yet been timed on a clean
 checkout. Release 1.3's CI rules passed in 31.8 and 37.6 minutes on clean checkouts of commits 85e7acc and 91954a5,
 at most 33.6 GB in use.
 

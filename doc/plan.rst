@@ -1012,7 +1012,8 @@ Rebuilt files         views/1597/dse_slow.lib, dse_fast.lib, dse_func.sdc, dse_s
 target checks on the three layouts. While a ``dse_1597:`` row stands in a pending list, they run the grade
 without the release bars and print that it is not signed off (Design Review, L2). CI builds the grade's layout
 and views and runs its early, floorplan, scan, target, routed (routing, slack, rebuilt views and frozen) and
-equivalence checks.
+equivalence checks. Since release 1.4 its routed checks in CI are the rebuilt views and frozen checks only, and
+its layout is compared with release 1.3's by checksum (section 13.4).
 
 Release 1.3 is signed off when the three configurations give SIGNOFF PASS in one release run on a clean
 checkout, the frozen checks included, and the scan and target checks pass on the three layouts. The release
@@ -1147,4 +1148,9 @@ run ``dse``, ``dse_hold``, ``dse_1597`` and ``dse_lp`` whole, then the scan and 
 layouts. While a ``dse_lp:`` row stands in a pending list, they run the gated design without the release bars
 and print that it is not signed off. CI builds the gated layout and views and runs its routed (routing, slack,
 rebuilt views and frozen) checks, its equivalence proofs, the lockstep run, the gating runs and the comparison
-with the released results.
+with the released results. CI aims at 30 minutes and must stay within 50. With the third routed check side by
+side with the other two, CI of commit 3c7bc53 ran out of memory (the grade's router check was killed) after
+55 minutes. Since the released-check finds the delivered and grade layouts equal byte for byte to those that the
+release run of release 1.3 signed off, CI runs only the rebuilt and frozen checks on those two layouts, and
+routing and slack on the gated layout alone. The whole runs of ``make signoff`` and ``make release`` judge all
+four layouts in full.

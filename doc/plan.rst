@@ -1154,3 +1154,8 @@ side with the other two, CI of commit 3c7bc53 ran out of memory (the grade's rou
 release run of release 1.3 signed off, CI runs only the rebuilt and frozen checks on those two layouts, and
 routing and slack on the gated layout alone. The whole runs of ``make signoff`` and ``make release`` judge all
 four layouts in full.
+
+Release 1.4 is signed off when the four configurations give SIGNOFF PASS in one release run on a clean checkout,
+the goal and frozen checks included, and the scan and target checks pass on the four layouts. The gated design's
+whole run with the release bars passed on a clean checkout of commit fd39342 (run record of the gated design);
+the release run of all four together has not been made.

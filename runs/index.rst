@@ -94,6 +94,8 @@ lp_power       lp_gate   power, ir                             both pass, 45.8 m
 hold_window    2b035cfe  power from 32,441.961 ns              pass, 108.7 mW                      24 min
 lp_window      lp_gate   power from 32,441.961 ns              pass, 67.8 mW                       25 min
 whole_lp       lp_gate   every check of dse_lp, --record       SIGNOFF PASS, 30 pass               53 min
+bars_lp        fd39342   every check of dse_lp, --release,     SIGNOFF PASS, 31 pass               49 min
+                         with its build
 =============  ========  ====================================  ==================================  ==========
 
 3. Other Records
@@ -118,5 +120,6 @@ grade_1597.rst          release 1.3: the 1597.44 MHz grade, its start by    grad
 release_1_3.rst         release 1.3: release run of the three                release_1_3, ci_85e7acc
                         configurations, leakage of both grades
 sram_clock_gating.rst   release 1.4: the gated design, its measurements,    lp_gate, lp_routed, lp_power,
-                        gates, power by class and checks                    hold_window, lp_window, whole_lp
+                        gates, power by class, checks, CI and the run       hold_window, lp_window, whole_lp,
+                        with the release bars                               bars_lp, ci_3c7bc53, ci_ee0f823
 ======================  ==================================================  ============================

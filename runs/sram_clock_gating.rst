@@ -245,7 +245,43 @@ Pending rows                        in a scratch clone, make counted 1 ``dse_lp:
                                     pending rows are not on the locked list``)
 ==================================  ==========================================================================
 
-6. What the Saving Rests On and What Was Not Judged
+6. CI and Release Bars
+======================
+
+CI runs the gated design's build, its routing, slack, rebuilt and frozen checks, its equivalence proofs, the
+lockstep run, the gating runs and the comparison of the released results (Design Plan, section 13.4). On a clean
+checkout of commit 3c7bc53 it failed after 55 minutes: with the routed checks of the delivered, grade and gated
+layouts side by side, the grade's router check was killed for want of memory (``openroad exited with -9``), with
+43.8 GB in use at the last sample. From commit ee0f823 CI runs only the rebuilt and frozen checks on the
+delivered and grade layouts, which the released-check finds equal byte for byte to release 1.3's. On a clean
+checkout of that commit CI passed in 35.9 minutes (2,151 s), with at most 25.0 GB in use (sampled every 5 s).
+The released-check in it read ``eco/synth/dse.v: OK``, ``eco/flow/6_final.def: OK`` and
+``grade/layout/6_final.def: OK``.
+
+The gated design's whole run with the release bars (run bars_lp) ran on a clean checkout of commit fd39342,
+alone on the machine: ``make lp-gds lp-views lp-frozen lp-source THREADS=8``, which rebuilt the frozen design with
+its checksum, the delivered ECO and the gated design, then ``signoff run signoff/dse_lp.toml -j 8 --release`` and
+``make lp-check-scan lp-check-targets``. It took 49 minutes with at most 24.8 GB in use, and its routed DEF was
+equal byte for byte to that of this record (SHA-256 beginning 52fa9f31). It ended as follows.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 380 s
+   PASS  power        4 of 4 items passed, 1769 s
+   PASS  gatesim      24 of 24 items passed, 2241 s
+   PASS  mutants      2 of 2 items passed, 2310 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dse_lp: 31 passed; not applicable: antenna, levels, faults
+   clock gates: 466, 455 held open by scan_en, 11 of 11 SRAM gates tied low
+   SCAN PASS: 16 chains
+   targets: all pass
+
+The release run of all four configurations together (``make release``), which takes about three and a half
+hours, was not made. The other three configurations rest on the release run of release 1.3, and CI finds their
+layouts unchanged.
+
+7. What the Saving Rests On and What Was Not Judged
 ===================================================
 
 The saving rests on the macro model's clock energy, which has no chip-enable condition, so a stopped macro

@@ -17,7 +17,9 @@ the picture was first drawn from (whole sign-off run of commit c5c2db8).
 
 ## Status
 
-**Release 1.4, the gated design `dse_lp`, is built and judged, and its release run is open.** It gates each SRAM's
+**Release 1.4, the gated design `dse_lp`, passes its whole sign-off with the release bars on a clean checkout of
+commit fd39342 (SIGNOFF PASS, 31 passed, the frozen and goal checks included), and CI passes; the release run of
+all four configurations together is open.** It gates each SRAM's
 clock by its own chip enable, as a functional ECO on the delivered layout, in a configuration of its own
 (signoff/dse_lp.toml) with the locked goal of at most 50 mW over the whole workload run (Design Plan, section 13;
 [runs/sram_clock_gating.rst](runs/sram_clock_gating.rst)). The function, ports, outline, pins, pin order and
@@ -35,14 +37,18 @@ The table gives the main figures of the gated design against the delivered one.
 | Cells added, removed, moved, resized; nets rerouted | | 22, 11, 0, 0; 57 | run lp_routed, frozen |
 | Static IR drop | 0.51% | 0.33% | run lp_power |
 
-The release 1.3 figures of the delivered design come from its release run, and the gated design's from the runs
-named, on the gated layout built from this checkout. Release 1.3 stays the hand-off until a release run of all
-four configurations passes. The speed grade has no gating in this release.
+The delivered design's figures come from the release run of release 1.3, and the gated design's from the runs
+named, all on the same gated layout (routed DEF with SHA-256 beginning 52fa9f31), which the run with the release
+bars rebuilt from the clean checkout and judged with the same figures. Release 1.3 stays the hand-off until a
+release run of all four configurations passes. The speed grade has no gating in this release.
 
 **Release 1.3 is commit 85e7acc**, signed off by its release run on a clean checkout (`make release`): SIGNOFF
 PASS for dse (29 passed), dse_hold (31 passed) and dse_1597 (31 passed), the frozen checks included, and the
-scan and target checks passed on the three layouts ([runs/release_1_3.rst](runs/release_1_3.rst)). Commits after
-85e7acc change only the documents.
+scan and target checks passed on the three layouts ([runs/release_1_3.rst](runs/release_1_3.rst)). The commits
+of release 1.4 after 85e7acc add the gated design and leave the sources and layouts of the three released
+configurations as they were. Shared make rules and scripts were widened to serve the gated design too (the copy
+recipe, the frozen table generator, the scan check), and CI finds the delivered design's netlist and routed DEF and
+the grade's routed DEF equal byte for byte to those of release 1.3 (`make released-check`).
 
 Release 1.3 adds a 1597.44 MHz speed grade of the delivered design, `dse_1597`, for a chip whose modem clock is
 52 times the sample rate (626.001 ps). Its function, RTL, tests, outline, pins, pin order and abstract are those
@@ -60,7 +66,7 @@ sought in three attempts, each judged by sign-off (Design Plan, section 12; [run
 
 The third attempt is the grade. The frozen design and the delivered design are unchanged; their configurations
 take their modes from signoff/dse_modes.toml since this release, and both passed whole in the release run with
-release 1.2's figures. No row stands in signoff/pending. CI passes in 32 to 38 minutes (Build and test).
+release 1.2's figures. No row stood in signoff/pending. CI passed in 32 to 38 minutes with release 1.3's rules.
 
 Release 1.2 is commit 8c5c887, signed off by its own release run (SIGNOFF PASS for dse, 29 passed, and for
 dse_hold, 31 passed; [runs/eco_patch.rst](runs/eco_patch.rst)). It keeps release 1.0 in the checkout as the
@@ -151,6 +157,35 @@ from the grade's scan and target checks in that release run.
 | Hand-off views equal to a rebuild, abstract equal to views/dse.lef | equal | 5 of 5 | S and R, rebuilt |
 | Whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed | R |
 
+The third table gives the targets of the gated design (dse_lp), whose limits are the standard grade's with the
+power goal added. Figures marked W come from its whole sign-off run (run whole_lp), those marked C from its own
+checks, and those marked B from the run with the release bars on a clean checkout (commit fd39342). All of them judged
+the same gated layout: its routed DEF, SHA-256 beginning 52fa9f31, was built alike in the working checkout and
+by the CI runs of commits 3c7bc53 and ee0f823 on clean checkouts.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Power over the whole workload run | at most 50 mW | 45.8 mW, an estimate (88.8 mW delivered) | W, power and goals |
+| Power over the traffic window, from the enabling CONTROL write | recorded | 67.8 mW (108.7 mW delivered) | runs lp_window, hold_window |
+| Core clock at SS, setup (func) | slack >= 0 at 678.168 ps | +27.6 ps | W, slack |
+| Hold at SS / FF (func) | slack >= 0 | +16.3 / +2.3 ps | W, slack |
+| Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | W, slack |
+| SRAM clock advance and input hold at FF | positive | at least 5.0 ps and 5.5 ps | C, lp-sram-timing |
+| Clock slew at the clock pins, typical | at most 60 ps | 27.5 ps | W, clocks |
+| Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | W, routing, drc, lvs |
+| Full scan, 16 chains; SRAM gates' test enables tied low | 5% | 736 to 745 flops, all chains shift; 11 of 11 tied low | C, lp-check-scan |
+| Static IR drop per rail | at most 3% | 0.33% (2.33 mV), an estimate | W, ir |
+| Testbench on RTL and on both netlists | all pass | 12 of 12, gate-level 24 of 24 | W, bench and gatesim |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | W, mutants |
+| Equivalence, gated RTL to synthesis to routed netlist | proved | proved | W, equiv and rtl; C, lp-equiv |
+| Delivered RTL against gated RTL, hold clear and set | equal at every port | lockstep runs pass (91,420 and 102,004 cycles); simulation, not a proof | C, lp-lockstep |
+| Each macro clocked only with its chip enable | no pulse without chip enable | 15,744 pulses for 15,744 chip enables on RTL and final netlist; fails with a gate held open | C, lp-gating, lp-gating-netlist, lp-gating-open |
+| Frozen against the delivered layout: ports, pins, pin order, outline, placement | no change but the replaced buffers | 0 changes; 22 cells added, 11 removed, 0 resized, 0 moved, 57 nets rerouted | W, frozen |
+| ECO's own targets: cells moved, resized, added, removed, nets rerouted | 0, 0, 44, 22, 114 | 0, 0, 22, 11, 57 | W, goals |
+| Hand-off views equal to a rebuild | equal | 3 own views, and the abstract and functional constraints equal to the delivered design's | W, rebuilt |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | W |
+| Whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed, the frozen, goal and record checks included | B |
+
 ## Build and test
 
 The test command, which CI runs through `.ci/run`, is
@@ -172,9 +207,12 @@ checks run on the ECO's layout and on the grade's, sign-off's rebuilt-view and f
 routing, slack, rebuilt-view and frozen checks on the gated design's layout, beside the gating run of the gated
 final netlist and the equivalence proofs of the four netlists. The routing and slack of the ECO's and the grade's
 layouts are not repeated in CI, because the released-check finds both layouts equal byte for byte to those that
-the release run of release 1.3 signed off; with all three routed checks side by side, CI ran out of memory. Each partial sign-off run takes four cores (`CHECK_JOBS`). With the gated design's steps added, CI has not yet been timed on a clean
-checkout. Release 1.3's CI rules passed in 31.8 and 37.6 minutes on clean checkouts of commits 85e7acc and 91954a5,
-at most 33.6 GB in use.
+the release run of release 1.3 signed off; with all three routed checks side by side, CI ran out of memory. Each partial sign-off run takes four cores (`CHECK_JOBS`). On a clean checkout of commit ee0f823, alone on
+the machine with 8 threads per tool, CI passed in 35.9 minutes (2,151 s) with at most 25.0 GB of the 48 GB in use
+(sampled every 5 s): within the 50 minutes allowed for release 1.4, and 5.9 minutes over the aim of 30. Its last
+phase took 18 minutes, set by the gated design's routed checks. The CI of commit 3c7bc53, with the routing and slack
+of all three layouts side by side, failed after 55 minutes when the grade's router check was killed for want of
+memory (43.8 GB sampled).
 
 `make signoff` rebuilds both designs, the grade and the gated design from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off of the four configurations, and then the project's scan and target checks on the
@@ -242,7 +280,28 @@ The project needs these tools on the machine:
 
 ## Open items and known weaknesses
 
-Nothing is open against the specification's limits. The following are listed for the record.
+Nothing is open against the specification's limits, and no row stands in signoff/pending. The following are
+listed for the record.
+
+- Release 1.4 is not yet signed off by a release run of all four configurations on one clean checkout, which takes
+  about three and a half hours. The gated design's whole run with the release bars passed on a clean
+  checkout of commit fd39342 (SIGNOFF PASS, 31 passed), and the other three configurations rest on the release run
+  of release 1.3, whose layouts CI finds unchanged. Until `make release` passes for all four, release 1.3 (commit
+  85e7acc) stays the hand-off.
+- The speed grade has no SRAM clock gating in this release, so a chip at 1597.44 MHz takes 96.2 mW over the
+  whole workload run.
+- The saving of the gated design rests on the macros' timing view, whose clock energy has no chip-enable
+  condition. A compiled memory whose clock energy depends on its chip enable would save less.
+- The gates delay the SRAM clocks by 6 to 16 ps at FF, more than the 6.5 ps that the plan expected. The smallest
+  SRAM clock advance at FF is 5.0 ps and the worst hold of the gated design +2.3 ps (kernel SRAM 1's write data from
+  the ring crossing), both positive. The SRAM clock slew is 62 to 64 ps at SS; sign-off judges clock slew at the
+  typical corner (at most 60 ps), where the block's worst is 27.5 ps.
+- The gating run has no delays, so a glitch on a gated clock is left to timing. A mutant that held a gate's
+  enable high would show at no port, only in power and in the gating run; sign-off's draw placed none there.
+- The branch of `make release` that runs the gated design without the bars while a `dse_lp:` row stands was not
+  run whole, since no such row stood; make's count of such rows was seen to read 1 and 0 with and without one.
+- The gated design's make rules repeat the shape of the delivered ECO's (flow/lp.mk beside flow/eco.mk, eco/lp.mk
+  beside eco/eco.mk), which were left as they are so that the released builds stay untouched.
 
 - The 1597.44 MHz grade is a new layout, so its GDS is not comparable with the delivered one layer by layer. The
   layer comparison holds for the first attempt only, which is not the grade. The second attempt was judged by
@@ -252,8 +311,10 @@ Nothing is open against the specification's limits. The following are listed for
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
-- CI took 31.8 and 37.6 minutes on two clean checkouts with the same rules, over the aim of 30. Its second phase, 20 to 24 minutes, is set by the two routed
-  sign-off checks at four cores each, which more cores would shorten at the cost of memory.
+- CI took 35.9 minutes on a clean checkout of commit ee0f823, over the aim of 30 and within the 50 allowed. Its last
+  phase, 18 minutes, is set by the gated design's routed checks at four cores. CI no longer repeats the routing and
+  slack of the delivered and grade layouts, which it finds equal byte for byte to release 1.3's; the whole runs
+  judge them.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
   whole, since no such row stood.

@@ -84,8 +84,9 @@ Release 1.0 is commit 172a439 and release 1.1 commit 76a725a, each signed off by
   placed DEF and synthesized netlist are equal byte for byte to those of release 1.1.
 
 The RTL is frozen at LANES = 5 with the outline fixed (core 254.34 x 127.17 um, die 258.66 x 129.33 um). The
-findings of the reviews, C1 to C4 for release 1.0, H1 to H15 for release 1.1 and K1 to K4 for release 1.2, are
-fixed or answered and covered as the Design Review, sections 4 to 6, lists.
+findings of the reviews, C1 to C4 for release 1.0, H1 to H15 for release 1.1, K1 to K4 for release 1.2, L1 to L5
+for release 1.3 and M1 to M3 for release 1.4, are fixed or answered and covered as the Design Review, sections 4
+to 8, lists.
 
 ## Targets and results
 
@@ -228,8 +229,8 @@ first attempt's GDS with the delivered one layer by layer. The tools and the ste
 ## Hand-off views
 
 The views below are the ECO's, handed over for chip integration, which is described in the
-[integration notes](doc/integration.rst), with those of the 1597.44 MHz grade at the end of the table (integration
-notes, section 12). The committed views are marked as generated. `make eco-views` builds
+[integration notes](doc/integration.rst), with those of the 1597.44 MHz grade and of the gated design at the end
+of the table (integration notes, sections 12 and 13). The committed views are marked as generated. `make eco-views` builds
 them from the ECO's routed design under build/eco/flow/views, `make eco-views-update` copies them into views/,
 and every whole run of the ECO's configuration compares the committed copies with a fresh build. The abstract and
 the SDC of both modes are equal byte for byte to those of release 1.0, because the ECO kept the outline, the pins

@@ -121,5 +121,6 @@ release_1_3.rst         release 1.3: release run of the three                rel
                         configurations, leakage of both grades
 sram_clock_gating.rst   release 1.4: the gated design, its measurements,    lp_gate, lp_routed, lp_power,
                         gates, power by class, checks, CI and the run       hold_window, lp_window, whole_lp,
-                        with the release bars                               bars_lp, ci_3c7bc53, ci_ee0f823
+                        with the release bars                               bars_lp, ci_3c7bc53, ci_ee0f823,
+                                                                            ci_9c210d7
 ======================  ==================================================  ============================

@@ -255,7 +255,8 @@ layouts side by side, the grade's router check was killed for want of memory (``
 43.8 GB in use at the last sample. From commit ee0f823 CI runs only the rebuilt and frozen checks on the
 delivered and grade layouts, which the released-check finds equal byte for byte to release 1.3's. On a clean
 checkout of that commit CI passed in 35.9 minutes (2,151 s), with at most 25.0 GB in use (sampled every 5 s).
-The released-check in it read ``eco/synth/dse.v: OK``, ``eco/flow/6_final.def: OK`` and
+On a clean checkout of commit 9c210d7, which
+changes only documents after it, CI passed in 28.5 minutes (1,711 s, at most 25.5 GB). The released-check in them read ``eco/synth/dse.v: OK``, ``eco/flow/6_final.def: OK`` and
 ``grade/layout/6_final.def: OK``.
 
 The gated design's whole run with the release bars (run bars_lp) ran on a clean checkout of commit fd39342,

@@ -210,7 +210,9 @@ final netlist and the equivalence proofs of the four netlists. The routing and s
 layouts are not repeated in CI, because the released-check finds both layouts equal byte for byte to those that
 the release run of release 1.3 signed off; with all three routed checks side by side, CI ran out of memory. Each partial sign-off run takes four cores (`CHECK_JOBS`). On a clean checkout of commit ee0f823, alone on
 the machine with 8 threads per tool, CI passed in 35.9 minutes (2,151 s) with at most 25.0 GB of the 48 GB in use
-(sampled every 5 s): within the 50 minutes allowed for release 1.4, and 5.9 minutes over the aim of 30. Its last
+(sampled every 5 s): within the 50 minutes allowed for release 1.4, and 5.9 minutes over the aim of 30. On a
+clean checkout of commit 9c210d7, which changes only documents after it, CI passed in 28.5 minutes (1,711 s, at
+most 25.5 GB). Its last
 phase took 18 minutes, set by the gated design's routed checks. The CI of commit 3c7bc53, with the routing and slack
 of all three layouts side by side, failed after 55 minutes when the grade's router check was killed for want of
 memory (43.8 GB sampled).
@@ -312,7 +314,8 @@ listed for the record.
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
-- CI took 35.9 minutes on a clean checkout of commit ee0f823, over the aim of 30 and within the 50 allowed. Its last
+- CI took 35.9 and 28.5 minutes on clean checkouts of commits ee0f823 and 9c210d7 with the same rules, once over
+  the aim of 30, within the 50 allowed. Its last
   phase, 18 minutes, is set by the gated design's routed checks at four cores. CI no longer repeats the routing and
   slack of the delivered and grade layouts, which it finds equal byte for byte to release 1.3's; the whole runs
   judge them.

@@ -129,6 +129,8 @@ ring_clk    100 MHz, asynchronous to clk    100 MHz, timed with clk     ring clo
 
 ``clk`` must be at least four times as fast as ``ring_clk``, because the ring crossing is designed for that
 ratio. Each clock must run while its reset is asserted, because the logic resets at its clock edge.
+``ring_clk`` may stop low at any time outside its reset, also within a packet or a write's handshake, and the
+node resumes when the clock restarts.
 
 5.2 Arrival against the neighbours
 ----------------------------------
@@ -335,10 +337,11 @@ netlist and parasitics and keep the hold uncertainty of 8 ps.
 
 An estimate's kernel update is on the bus at most 26 ``clk`` cycles after edge 0 of its symbol, counted as
 the Interface Specification, section 5.4, defines. The bound holds for every estimate that requests an update
-while ``kern_ready`` stays high. No other condition is needed, because PILOT_COUNT cannot be set below
-4 x LANES, which keeps every symbol at least as long as an update. If the filter holds ``kern_ready`` low, the
-update waits, and later selections may replace the pending pair and set the overrun flag, so no bound
-applies.
+while ``kern_ready`` has stayed high since the loader was last idle. No other condition is needed, because
+PILOT_COUNT cannot be set below 4 x LANES, which keeps every symbol at least as long as an update. If the
+filter holds ``kern_ready`` low, the update on the bus waits and delays the updates queued behind it, and later
+selections may replace the pending pair and set the overrun flag, so no bound applies until the loader is idle
+again.
 
 10. Scan
 ========

@@ -77,13 +77,14 @@ number of updates) and kernel beats have no defined value.
 
 A beat is transferred at a rising edge of ``clk`` at which ``pilot_valid`` and ``pilot_ready`` are both high.
 ``pilot_first`` and ``pilot_data`` are ignored while ``pilot_valid`` is low. ``pilot_ready`` is a register,
-loaded at each edge from the state before that edge. It is high after an edge only if, before it, the block
-was out of reset and enabled, at least eight entries of the 64-entry pilot window were free (an entry counts as
-used from the edge that accepts its beat), and at most two symbols were waiting. A symbol is waiting from the
-edge that accepts its first beat until the correlator starts it. A write that clears enable also clears
-``pilot_ready`` at the same edge. The waiting rule only holds the stream back when several short or abandoned
-symbols stand in the window, and it never slows the correlator. The source may hold ``pilot_valid`` high and
-let ``pilot_ready`` pace the stream.
+loaded at each edge from the state before that edge. It is high after an edge if and only if, before it, the
+block was out of reset and enabled, at least eight entries of the 64-entry pilot window were free (an entry
+counts as used from the edge that accepts its beat) and at most two symbols were waiting, and the edge performs
+no write that clears enable. It also falls with ``rst_n`` itself (section 8.2). A symbol is waiting from the
+edge that accepts its first beat until the correlator starts it. The waiting rule only holds the stream back
+when several short or abandoned symbols stand in the window, and it never slows the correlator. The source may
+hold ``pilot_valid`` high and let ``pilot_ready`` pace the stream, and ``pilot_valid`` may fall before its beat
+is transferred.
 
 3.2 Symbols and framing
 -----------------------
@@ -124,8 +125,8 @@ symbol is still incomplete, so it is abandoned and the beat starts a new symbol.
 --------------
 
 A symbol takes exactly ceil(12N / LANES) cycles of compute, and symbols follow each other without a gap. While
-``pilot_valid`` is held high, consecutive estimates of symbols with the same N are therefore exactly ceil(12N
-/ LANES) ``clk`` cycles apart. ``kern_ready`` does not slow the compute.
+``pilot_valid`` is held high and no beat is discarded between them, consecutive estimates of symbols with the
+same N are therefore exactly ceil(12N / LANES) ``clk`` cycles apart. ``kern_ready`` does not slow the compute.
 
 4. Estimates
 ============
@@ -137,8 +138,11 @@ Each symbol that completes, and is not discarded by a clear of enable, gives one
 high for exactly one cycle, and ``est_data`` holds the estimate in that cycle. Counting from edge 0, the
 rising edge of ``clk`` that registers the symbol's last accumulation, ``est_valid`` is high in the cycle after
 edge 11. ``est_data`` keeps its value while ``est_valid`` is low, and has no defined value before the first
-estimate after reset. Edge 0 is not visible at the ports, where the timing shows as the spacing of section 3.3
-and the kernel timing of section 5.4.
+estimate after reset. Edge 0 is not visible at the ports, where the timing shows as the latency below, the
+spacing of section 3.3 and the kernel timing of section 5.4. With the compute idle when a symbol's first beat is
+accepted, and the symbol's beats accepted as ``pilot_ready`` allows, edge 0 is the edge ceil(12N / LANES) + 12
+edges after the one that accepts the first beat, so ``est_valid`` is high in the cycle after the edge
+ceil(12N / LANES) + 23 edges after it.
 
 4.2 est_data
 ------------
@@ -172,10 +176,13 @@ Bits     Field                                                         Range
 31       provisional: h < 4 for this symbol                            0, 1
 =======  ============================================================  =========
 
-The framing and overrun bits show the sticky flags as they stand in the ``est_valid`` cycle. Their events are
-not tied to a particular estimate, because the input runs up to 60 pilots ahead of the compute and updates
-overlap estimates. A sticky flag is cleared by writing 1 to its bit of STATUS_CLEAR. A set and a clear in the
-same cycle leave the flag set. Reset clears the flags.
+The three flag bits show the sticky flags as they stood before edge 11, the saturation bit with this symbol's
+saturation added. The framing flag is set at the second edge after the edge that accepts the beat in error, the
+overrun flag at edge 12 of the estimate whose selection sets it (section 5.3), and the saturation flag at edge 7
+of the saturated symbol's estimate. A framing or overrun bit does not tell which estimate its event belongs to,
+because the input runs up to 60 pilots ahead of the compute and the overrun of an estimate is first shown by a
+later one. A sticky flag is cleared by writing 1 to its bit of STATUS_CLEAR, and a clear performed at the edge
+at which the flag is set leaves it set. Reset clears the flags.
 
 4.3 Computation
 ---------------
@@ -345,9 +352,10 @@ the Integration Notes, section 9.
 ---------
 
 The ring carries 16-bit flits, one per ``ring_clk`` cycle with ``ring_in_valid`` high. ``ring_in_first`` marks
-the first flit of a packet. The node drives every flit, with its valid and first bits, onto ``ring_out``
-exactly two ``ring_clk`` cycles after it was on ``ring_in``, also while the core is in reset or disabled. Only
-a header flit can be changed in passing (section 6.4).
+the first flit of a packet. ``ring_in_first`` and ``ring_in_data`` are ignored while ``ring_in_valid`` is low,
+and ``ring_out_first`` is low while ``ring_out_valid`` is low. The node drives every flit, with its valid and
+first bits, onto ``ring_out`` exactly two ``ring_clk`` cycles after it was on ``ring_in``, also while the core is
+in reset or disabled. Only a header flit can be changed in passing (section 6.4).
 
 6.2 Header
 ----------
@@ -493,7 +501,8 @@ write:
 
 * ``pilot_ready`` is low.
 * The partial symbol and everything in the window and the compute, including an estimate in the metric, are
-  discarded, and no ``est_valid`` is asserted.
+  discarded, and no ``est_valid`` is asserted. An estimate whose ``est_valid`` is high in the cycle right after
+  the edge that performs the write is still given, and the loader handles its pair as section 5.3 gives.
 * h is set to 0.
 * A pending kernel pair is dropped without setting the overrun flag.
 * An update in progress continues through ``kern_last``.
@@ -521,8 +530,8 @@ returns the core to its reset state:
 * The kernel SRAMs keep their contents.
 
 The ring node keeps forwarding flits with their two-cycle delay, and refuses packets addressed to it while it
-sees the core in reset. A register write whose request to the core is still pending when the core leaves reset
-is acknowledged without being performed. A kernel write in that state is performed. ``pilot_ready`` stays low
+sees the core in reset. A register write accepted before the core leaves reset may or may not be performed, so
+the host repeats it after the reset. A kernel write accepted before then is performed. ``pilot_ready`` stays low
 after a core reset until CONTROL.enable is written.
 
 8.3 Ring reset alone
@@ -601,13 +610,15 @@ No.   Requests                                      Outcome
                                                     group, DEFAULT_DOPPLER at edge 8, TABLE at edge 9), and the
                                                     next estimate is the first to use it otherwise.
 
-12    STATUS_CLEAR and a flag event in one cycle    The flag stays set.
+12    STATUS_CLEAR performed at the edge at which   Section 4.2: the flag stays set.
+      a flag is set
 
 13    ring packet while the core is in reset        The packet is forwarded, and refused if it is addressed to
                                                     this node.
 
-14    register write pending at the end of a core   Acknowledged without being performed. A kernel write in that
-      reset                                         state is performed.
+14    register write accepted before the core       Section 8.2: it may or may not be performed, and the host
+      leaves reset                                  repeats it after the reset. A kernel write accepted then is
+                                                    performed.
 
 15    packet with hop count 0 that an earlier node  Forwarded unchanged and not taken.
       has marked

@@ -3,10 +3,17 @@
 # Frozen and patched RTL simulated side by side
 # ------------------------------------------------------------------------------
 # Included by the Makefile after tools/tools.mk and eco/eco.mk. The frozen RTL
-# is the checkout's, the patched RTL and the bench are the patched copy's.
+# is the checkout's with the loader mend applied, the patched RTL and the
+# bench are the patched copy's.
 
 LOCKSTEP_DIR           ?= $(ECO_BUILD)/lockstep
-LOCKSTEP_FROZEN_FILES  ?= $(RTL_FILES)
+
+# The loader mend changes the ports with hold clear as well, so the frozen
+# side carries it too, and the run compares the selection hold alone.
+LOCKSTEP_MENDS         := eco/6_loader.patch
+LOCKSTEP_MENDED        := $(ECO_BUILD)/lockstep_mended
+LOCKSTEP_MENDED_KEY    := $(LOCKSTEP_MENDED).key
+LOCKSTEP_FROZEN_FILES  ?= $(addprefix $(LOCKSTEP_MENDED)/,$(RTL_FILES))
 LOCKSTEP_PATCHED_FILES ?= $(ECO_RTL_FILES)
 
 # LOCKSTEP_ARGS=+hold=1 sets CONTROL bit 1 in every CONTROL write, and the
@@ -24,7 +31,14 @@ LOCKSTEP_PREFIX        := frozen_
 # Names of the modules, interfaces and packages that files declare
 lockstep_units = sed -nE 's/^\s*(module|interface|package|program)\s+(automatic\s+|static\s+)?(\w+).*/\3/p' $(1) | sort -u
 
-.PHONY: lockstep lockstep-rename lockstep-models
+.PHONY: lockstep lockstep-rename lockstep-models $(LOCKSTEP_MENDED_KEY)
+
+# ------------------------------------------------------------------------------
+# Frozen RTL with the loader mend
+# ------------------------------------------------------------------------------
+
+$(LOCKSTEP_MENDED_KEY):
+	$(call patched_copy,$(LOCKSTEP_MENDED),$(LOCKSTEP_MENDS),mended)
 
 # ------------------------------------------------------------------------------
 # Renamed copy of the frozen RTL
@@ -36,7 +50,7 @@ lockstep_units = sed -nE 's/^\s*(module|interface|package|program)\s+(automatic\
 # renamed copy is still declared by the patched one, or if the renamed copy
 # still refers to a patched unit. It also stops when the two copies are the
 # same files, as an unpatched copy would be.
-lockstep-rename: $(ECO_KEY)
+lockstep-rename: $(ECO_KEY) $(LOCKSTEP_MENDED_KEY)
 	@for file in $(LOCKSTEP_FROZEN_FILES) $(LOCKSTEP_PATCHED_FILES); do \
 	    test -f $$file || { echo "lockstep: $$file is missing"; exit 1; }; \
 	done

@@ -1,0 +1,503 @@
+--- a/design.json
++++ b/design.json
+@@ -43,7 +43,7 @@
+       "+test=kern_stall",
+       "+test=framing",
+       "+test=count_change +then=saturation",
+-      "+test=enable",
++      "+test=enable +then=loader",
+       "+test=ring",
+       "+test=ring_break",
+       "+test=reset",
+--- a/tb/dse_tb.sv
++++ b/tb/dse_tb.sv
+@@ -74,6 +74,7 @@
+   `include "dse_tb_own.svh"
+   `include "dse_tb_runs.svh"
+   `include "dse_tb_hold.svh"
++  `include "dse_tb_loader.svh"
+ 
+   // ---------------------------------------------------------------------------
+   // Clocks
+@@ -113,13 +114,15 @@
+   // cases therefore share one run (+test=count_change +then=saturation): both
+   // are plain case runs with the default settings, print no figure and leave
+   // the ring alone. A core reset and the second case's own configuration
+-  // stand between them, and every error of either part fails the run.
++  // stand between them, and every error of either part fails the run. The
++  // loader run follows the enable run in the same way (+test=enable
++  // +then=loader), once the enable run's own directed part has finished.
+   string then_test = "";
+ 
+   // Ends the case run, or starts the case that follows it
+   task automatic next_case(output bit more);
+     more = 1'b0;
+-    if (then_test == "")
++    if (then_test == "" || then_test == "loader")
+       return;
+     if (test != "count_change" || then_test != "saturation") begin
+       fail($sformatf("test %s cannot be followed by %s", test, then_test));
+@@ -233,7 +236,7 @@
+         framing_check = FLAG_WORD;
+         case_run      = 1'b0;
+       end
+-      "ring_break", "test_mode":
++      "ring_break", "test_mode", "loader":
+         case_run = 1'b0;
+       default: begin
+         fail($sformatf("unknown test %s", test));
+@@ -259,8 +262,18 @@
+       "hold":
+         if (errors == 0)
+           run_hold();
++      "loader":
++        run_loader();
+       default: ;
+     endcase
++
++    // Loader run behind another run, from a core reset of its own
++    if (then_test == "loader") begin
++      note($sformatf("%s done, loader follows after a core reset", test));
++      test      = then_test;
++      then_test = "";
++      run_loader();
++    end
+     finish_run();
+   end
+ 
+--- a/tb/dse_tb_loader.svh
++++ b/tb/dse_tb_loader.svh
+@@ -0,0 +1,433 @@
++// =============================================================================
++// dse_tb_loader.svh
++// Selections and writes at the end of a kernel update
++// =============================================================================
++
++// Table entries {frequency kernel, time kernel} of the pairs A, B and C,
++// selected by delay bins 0, 1 and 2 of provisional estimates
++localparam logic [7:0] LOADER_A = 8'h41;
++localparam logic [7:0] LOADER_B = 8'h52;
++localparam logic [7:0] LOADER_C = 8'h63;
++
++localparam int LOADER_PILOTS  = 100;
++
++// Case timing in core cycles
++localparam int LOADER_WRITE   = 70;   // second estimate to the disable or kernel write
++localparam int LOADER_RELEASE = 40;   // third estimate to kern_ready high
++localparam int LOADER_QUIET   = 300;  // idle bus that ends a case
++
++// Stalls start on beat 47 down to beat 42. The loader holds five beats, so
++// from beat 43 on the last read of A is issued while the stalled beat waits
++// at the port, and beat 42 is the first that stays clear of it.
++localparam int LOADER_LATE    = 47;
++localparam int LOADER_EARLY   = 42;
++
++localparam int LOADER_REPLACE = 1;
++localparam int LOADER_DISABLE = 2;
++localparam int LOADER_REWRITE = 3;
++
++// B's first row, in SRAM 0
++localparam int LOADER_ROW     = 32;
++
++// -----------------------------------------------------------------------------
++// Symbols
++// -----------------------------------------------------------------------------
++
++// Flat symbols, one level each for A, B and C. The levels rise from A to C,
++// so that no time lag against an earlier symbol can saturate, while the
++// leading-zero scaling still puts A's frequency lags above B's and B's above
++// C's.
++function automatic int loader_level(int symbol);
++  case (symbol)
++    0:       return 400;
++    1:       return 420;
++    default: return 590;
++  endcase
++endfunction
++
++function automatic logic [7:0] loader_entry(int symbol);
++  case (symbol)
++    0:       return LOADER_A;
++    1:       return LOADER_B;
++    default: return LOADER_C;
++  endcase
++endfunction
++
++function automatic string loader_pair_name(logic [7:0] entry);
++  return pair_name(scoreboard_pair(entry));
++endfunction
++
++function automatic int loader_zeros(int level);
++  logic [42:0] power;
++  power = 43'(LOADER_PILOTS) * 43'(level * level);
++  for (int index = 42; index >= 0; index--)
++    if (power[index])
++      return 42 - index;
++  return 43;
++endfunction
++
++// Frequency lag magnitude of a flat symbol
++function automatic logic [35:0] loader_magnitude(int level, int lag);
++  logic signed [17:0] part;
++  part = own_part(43'(LOADER_PILOTS - lag) * 43'(level * level), loader_zeros(level) - 1);
++  return 36'(part * part);
++endfunction
++
++// Frequency lag thresholds. Lag 8 falls below its own for B and C, lag 7
++// for C alone, and the other lags never do.
++logic [35:0] loader_threshold [1:8];
++
++function automatic void loader_thresholds();
++  for (int lag = 1; lag <= 8; lag++)
++    loader_threshold[lag] = '0;
++  loader_threshold[7] = loader_magnitude(loader_level(2), 7) + 36'd1;
++  loader_threshold[8] = loader_magnitude(loader_level(1), 8) + 36'd1;
++endfunction
++
++function automatic int loader_delay(int symbol);
++  int delay;
++  delay = 0;
++  for (int lag = 1; lag <= 8; lag++)
++    if (loader_magnitude(loader_level(symbol), lag) < loader_threshold[lag])
++      delay++;
++  return delay;
++endfunction
++
++// est_data of a provisional estimate, whose table index is its delay bin
++function automatic logic [31:0] loader_word(int symbol, int history, bit overrun);
++  return {1'b1, 1'b0, overrun, 1'b0, 4'h0, 3'(history), 6'(loader_zeros(loader_level(symbol))),
++          loader_entry(symbol), 4'(symbol), 3'h0};
++endfunction
++
++task automatic loader_symbol(input int symbol);
++  for (int beat = 0; beat < LOADER_PILOTS / 2; beat++)
++    pilot_beat(beat == 0, {2{16'h0000, 16'(loader_level(symbol))}});
++endtask
++
++// New contents of B's first row for each rewrite. Coefficient 0 keeps the
++// row's own mark, so that the update can still be named from its beat 0.
++function automatic logic [127:0] loader_new_row(int stall);
++  logic [127:0] word;
++  word = kernel_row(0, LOADER_ROW);
++  word[127:32] = word[127:32] ^ {3{8'(stall), 24'h5a_c3_96}};
++  return word;
++endfunction
++
++// -----------------------------------------------------------------------------
++// Kernel bus record
++// -----------------------------------------------------------------------------
++
++// Every beat is compared with the kernel rows as they stood when its update
++// first showed kern_valid. A row written before that must arrive new.
++bit           loader_watch = 1'b0;
++string        loader_label = "";
++logic [127:0] loader_image [0:2][0:255];
++bit           loader_open  = 1'b0;
++bit           loader_known = 1'b0;
++int           loader_beat  = 0;
++logic [7:0]   loader_pair  = '0;
++longint       loader_shown = 0;
++logic [7:0]   loader_pairs [$];
++longint       loader_starts [$];
++longint       loader_ends [$];
++
++function automatic void loader_record_clear();
++  loader_open = 1'b0;
++  loader_pairs.delete();
++  loader_starts.delete();
++  loader_ends.delete();
++endfunction
++
++function automatic void loader_take(logic [127:0] word);
++  int sram;
++  int row;
++
++  // Pair from the marks of beats 0 and 16
++  if (loader_beat == 0) begin
++    loader_known = word[31:24] == 8'd0 && word[19:16] == 4'd0;
++    loader_pair  = {4'h0, word[23:20]};
++    if (!loader_known)
++      fail($sformatf("%s: beat 0 %h is not the first row of a time kernel", loader_label, word));
++  end
++  if (loader_beat == TIME_BEATS && loader_known) begin
++    loader_known = (word[31:24] == 8'd1 || word[31:24] == 8'd2) && word[20:16] == 5'd0;
++    loader_pair[7:4] = 4'(8 * (word[31:24] - 1) + word[23:21]);
++    if (!loader_known)
++      fail($sformatf("%s: beat 16 %h is not the first row of a frequency kernel", loader_label, word));
++  end
++
++  // Row of the beat
++  if (loader_beat < TIME_BEATS) begin
++    sram = 0;
++    row  = 16 * loader_pair[3:0] + loader_beat;
++  end
++  else begin
++    sram = 1 + loader_pair[7:4] / 8;
++    row  = 32 * (loader_pair[7:4] % 8) + loader_beat - TIME_BEATS;
++  end
++  if (loader_known && word !== loader_image[sram][row])
++    fail($sformatf("%s: beat %0d is %h, SRAM %0d row %0d held %h when the update started", loader_label,
++                   loader_beat, word, sram, row, loader_image[sram][row]));
++
++  loader_beat++;
++  if (loader_beat == UPDATE_BEATS) begin
++    loader_pairs.push_back(loader_known ? loader_pair : 8'hff);
++    loader_starts.push_back(loader_shown);
++    loader_ends.push_back(cycle);
++    loader_open = 1'b0;
++  end
++endfunction
++
++always @(posedge clk)
++  if (loader_watch && !core_reset_recent()) begin
++    if (kern_valid === 1'b1 && !loader_open) begin
++      loader_open  = 1'b1;
++      loader_beat  = 0;
++      loader_shown = cycle;
++      loader_image = kernel_image;
++    end
++    if (kern_valid === 1'b1 && kern_ready === 1'b1)
++      loader_take(kern_data);
++  end
++
++function automatic string loader_list(logic [7:0] pairs [$]);
++  string text;
++  text = "";
++  foreach (pairs[index])
++    text = {text, index == 0 ? "" : ", ", pairs[index] == 8'hff ? "?" : loader_pair_name(pairs[index])};
++  return text == "" ? "none" : text;
++endfunction
++
++// Updates of the case, the idle latency of the first and no gap before the next
++function automatic void loader_check_updates(logic [7:0] due [$], longint estimate_cycle);
++  if (loader_open)
++    fail($sformatf("%s: update left open after %0d beats", loader_label, loader_beat));
++  if (loader_pairs != due) begin
++    fail($sformatf("%s: updates sent %s, where %s are due", loader_label, loader_list(loader_pairs),
++                   loader_list(due)));
++    return;
++  end
++  if (loader_starts[0] != estimate_cycle + 3)
++    fail($sformatf("%s: beat 0 of %s on the bus %0d cycles after est_valid, 3 due", loader_label,
++                   loader_pair_name(due[0]), loader_starts[0] - estimate_cycle));
++  for (int index = 1; index < due.size(); index++)
++    if (loader_starts[index] != loader_ends[index - 1] + 1)
++      fail($sformatf("%s: beat 0 of %s on the bus %0d cycles after kern_last of %s was taken, 1 due", loader_label,
++                     loader_pair_name(due[index]), loader_starts[index] - loader_ends[index - 1],
++                     loader_pair_name(due[index - 1])));
++endfunction
++
++// -----------------------------------------------------------------------------
++// Cases
++// -----------------------------------------------------------------------------
++
++int          loader_stall   = 0;
++int          loader_first   = 0;
++bit          loader_written = 1'b0;
++logic [31:0] loader_words [$];
++
++always @(posedge clk)
++  if (loader_watch && !core_reset_recent() && est_valid === 1'b1)
++    loader_words.push_back(est_data);
++
++// Symbols of a case: A, B, C, C for a replace, A, B before a disable, and
++// A, B, B, B around a kernel write
++function automatic int loader_symbols(int kind);
++  return kind == LOADER_DISABLE ? 2 : 4;
++endfunction
++
++function automatic int loader_order(int kind, int index);
++  if (index < 2)
++    return index;
++  return kind == LOADER_REPLACE ? 2 : 1;
++endfunction
++
++task automatic loader_wait_estimate(input int count);
++  for (int waited = 0; loader_words.size() < count; waited++) begin
++    if (waited == ESTIMATE_TIMEOUT) begin
++      fail($sformatf("%s: estimate %0d of the case missing", loader_label, count));
++      return;
++    end
++    @(posedge clk);
++  end
++endtask
++
++function automatic void loader_expect_held(string when);
++  if (!update_open || update_beat != loader_stall || kern_valid !== 1'b1 || kern_ready !== 1'b0)
++    fail($sformatf("%s: beat %0d of A not held %s (open %b, %0d beats taken, kern_valid %b, kern_ready %b)",
++                   loader_label, loader_stall, when, update_open, update_beat, kern_valid, kern_ready));
++endfunction
++
++task automatic loader_clear_overrun();
++  register_write(STATUS_CLEAR, 32'h2);
++endtask
++
++// Block enabled with the bus idle and no stall queued
++task automatic loader_open_case();
++  int waited;
++
++  if (control_word[0])
++    register_write(CONTROL, 32'h0);
++  for (waited = 0; (update_open || cycle - last_kern_valid < 20) && waited < DRAIN_TIMEOUT; waited++)
++    @(posedge clk);
++  if (waited == DRAIN_TIMEOUT)
++    fail($sformatf("%s: kernel bus still busy before the case", loader_label));
++  stall_update.delete();
++  stall_beat.delete();
++  stall_length.delete();
++  stall_left     = 0;
++  loader_written = 1'b0;
++  loader_words.delete();
++  loader_record_clear();
++  register_write(CONTROL, 32'h1);
++  loader_first = estimates_seen;
++endtask
++
++// Replace: C meets B pending behind A and takes its place. Disable: B
++// pending behind A is dropped. Kernel write: B's first row is written while
++// B waits, and the estimate that the write forces meets B pending.
++task automatic loader_case(input int kind, input int stall);
++  logic [7:0] due [$];
++
++  case (kind)
++    LOADER_REPLACE: loader_label = $sformatf("replace, kern_ready low from beat %0d", stall);
++    LOADER_DISABLE: loader_label = $sformatf("disable, kern_ready low from beat %0d", stall);
++    default:        loader_label = $sformatf("kernel write, kern_ready low from beat %0d", stall);
++  endcase
++  loader_stall = stall;
++  loader_open_case();
++
++  // A held at the stall beat until released below
++  stall_update.push_back(updates_done);
++  stall_beat.push_back(stall);
++  stall_length.push_back(1 << 30);
++
++  for (int index = 0; index < loader_symbols(kind); index++)
++    expect_estimate(EXPECT_WORD, OWN_MASK & ~OVERRUN_FIELD, loader_word(loader_order(kind, index), index, 1'b0));
++
++  loader_watch = 1'b1;
++  fork
++    begin
++      for (int index = 0; index < loader_symbols(kind); index++) begin
++        if (kind == LOADER_REWRITE && index == 2) begin
++          pilot_pause();
++          wait (loader_written);
++        end
++        loader_symbol(loader_order(kind, index));
++      end
++      pilot_pause();
++    end
++    begin
++      // Flag clear from the start, and B alone sets none
++      loader_wait_estimate(1);
++      if (loader_words[0][29] !== 1'b0) begin
++        fail($sformatf("%s: overrun flag set at the first estimate, before any selection of the case", loader_label));
++        loader_clear_overrun();
++      end
++      loader_wait_estimate(2);
++      loader_expect_held("at the second estimate");
++      if (loader_words[0][29] === 1'b0 && loader_words[1][29] !== 1'b0)
++        fail($sformatf("%s: overrun flag set when B became pending behind A", loader_label));
++
++      case (kind)
++        LOADER_REPLACE: begin
++          loader_wait_estimate(3);
++          loader_expect_held("at the third estimate");
++        end
++        LOADER_DISABLE: begin
++          repeat (LOADER_WRITE)
++            @(posedge clk);
++          register_write(CONTROL, 32'h0);
++          loader_expect_held("after the disable");
++        end
++        default: begin
++          repeat (LOADER_WRITE)
++            @(posedge clk);
++          kernel_write(0, LOADER_ROW, loader_new_row(stall));
++          loader_expect_held("after the kernel write");
++          loader_written = 1'b1;
++          loader_wait_estimate(3);
++          loader_expect_held("at the third estimate");
++        end
++      endcase
++      if (kind != LOADER_DISABLE)
++        repeat (LOADER_RELEASE)
++          @(posedge clk);
++      stall_left = 0;
++    end
++  join
++  estimates_drain();
++
++  // Bus quiet, then the updates that it carried
++  for (int waited = 0; (update_open || cycle - last_kern_valid < LOADER_QUIET) && waited < DRAIN_TIMEOUT; waited++)
++    @(posedge clk);
++  loader_watch = 1'b0;
++  due.push_back(LOADER_A);
++  if (kind == LOADER_REPLACE)
++    due.push_back(LOADER_C);
++  if (kind == LOADER_REWRITE)
++    due.push_back(LOADER_B);
++  loader_check_updates(due, estimate_cycles[loader_first]);
++
++  // The third estimate set the flag, which the fourth shows
++  if (kind != LOADER_DISABLE && loader_words.size() == 4) begin
++    if (loader_words[3][29] !== 1'b1)
++      fail($sformatf("%s: overrun flag clear at the fourth estimate, after the third met %s pending behind A",
++                     loader_label, loader_pair_name(LOADER_B)));
++    loader_clear_overrun();
++  end
++endtask
++
++// -----------------------------------------------------------------------------
++// Run
++// -----------------------------------------------------------------------------
++
++task automatic run_loader();
++  int errors_before;
++
++  pilot_pause();
++  core_reset_assert();
++  ring_cycles(3);
++  core_reset_release();
++  scoreboard_exact = 1'b0;
++  overrun_check    = FLAG_WORD;
++  ready_mode       = READY_DIRECTED;
++  kern_hold        = 1'b0;
++  hold_after_first = 1'b0;
++  pilot_gaps       = 1'b0;
++
++  // Registers, with hold clear and DEFAULT_DOPPLER at 0
++  loader_thresholds();
++  for (int symbol = 0; symbol < 3; symbol++)
++    if (loader_delay(symbol) != symbol)
++      fail($sformatf("symbol %0d falls in delay bin %0d", symbol, loader_delay(symbol)));
++  register_write(PILOT_COUNT, LOADER_PILOTS);
++  for (int lag = 1; lag <= 8; lag++) begin
++    register_write(THRESHOLD_BASE + 16'(2 * (lag + 3)), loader_threshold[lag][31:0]);
++    register_write(THRESHOLD_BASE + 16'(2 * (lag + 3) + 1), 32'(loader_threshold[lag][35:32]));
++  end
++  for (int symbol = 0; symbol < 3; symbol++)
++    register_write(TABLE_BASE + 16'(symbol), 32'(loader_entry(symbol)));
++
++  // Kernels of A, B and C
++  for (int kernel = 1; kernel <= 3; kernel++) begin
++    write_time_kernel(kernel);
++    write_freq_kernel(kernel + 3);
++  end
++
++  // Each case with the stall on each late beat, then on beat 42
++  for (int kind = LOADER_REPLACE; kind <= LOADER_REWRITE; kind++)
++    for (int stall = LOADER_LATE; stall >= LOADER_EARLY; stall--) begin
++      errors_before = errors;
++      loader_case(kind, stall);
++      note($sformatf("%s: %0d errors", loader_label, errors - errors_before));
++    end
++
++  // No flag left after the last case
++  loader_label = "closing estimate";
++  loader_open_case();
++  expect_estimate(EXPECT_WORD, OWN_MASK, loader_word(0, 0, 1'b0));
++  loader_symbol(0);
++  pilot_pause();
++  finish_traffic();
++endtask

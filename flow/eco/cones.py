@@ -68,11 +68,20 @@ def main():
                     sys.exit(f"net {net} has two drivers")
                 driver[net] = (name, pin)
 
+    # A pattern followed by "gate" also takes the enable of the clock gate
+    # in front of each matching register
     patterns = []
+    gated = []
     for line in open(arguments.registers):
-        line = line.split("#")[0].strip()
-        if line:
-            patterns.append(re.compile(re.escape(line).replace(r"\*", ".*") + "$"))
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        if len(fields) > 2 or (len(fields) == 2 and fields[1] != "gate"):
+            sys.exit(f"unreadable register line: {line.strip()}")
+        pattern = re.compile(re.escape(fields[0]).replace(r"\*", ".*") + "$")
+        patterns.append(pattern)
+        if len(fields) == 2:
+            gated.append(pattern)
     targets = sorted(name for name, (master, _) in cells.items()
                      if SEQUENTIAL.match(master) and not master.startswith(("ICG", "fakeram"))
                      and any(p.match(name) for p in patterns))
@@ -80,10 +89,21 @@ def main():
     if used:
         sys.exit(f"no register matches {sorted(used)}")
 
-    # Backward walk from each target's data pin to registers, macros and ports
+    # Gate enables of the registers marked "gate"
+    gates = {}
+    for target in targets:
+        if not any(p.match(target) for p in gated):
+            continue
+        clock = cells[target][1]["CLK"]
+        if clock not in driver or not cells[driver[clock][0]][0].startswith("ICG"):
+            sys.exit(f"{target} is marked gate but has no clock gate in {arguments.netlist}")
+        gates[target] = cells[driver[clock][0]][1]["ENA"]
+
+    # Backward walk from each target's data pin, and each marked gate's enable,
+    # to registers, macros and ports
     cone = set()
     boundary = set()
-    stack = [cells[t][1]["D"] for t in targets]
+    stack = [cells[t][1]["D"] for t in targets] + list(gates.values())
     seen = set()
     while stack:
         net = stack.pop()
@@ -115,7 +135,10 @@ def main():
         for name in targets:
             master, pins = cells[name]
             out.write(f"register {name} {master} " + " ".join(f"{p}={n}" for p, n in sorted(pins.items())) + "\n")
-    print(f"{len(targets)} registers, {len(cone)} cone cells, {len(boundary)} boundary nets")
+        for name, enable in sorted(gates.items()):
+            out.write(f"gate {name} {enable}\n")
+    print(f"{len(targets)} registers, {len(gates)} behind new gate enables, {len(cone)} cone cells, "
+          f"{len(boundary)} boundary nets")
 
 
 if __name__ == "__main__":

@@ -33,6 +33,7 @@ write_start_nets $block $eco_dir/start_nets.tsv
 set boundary  [dict create]
 set cells     {}
 set registers {}
+set gate_enables [dict create]
 set stream [open $eco_dir/cones.txt]
 foreach line [split [read $stream] \n] {
     set fields [split [string trim $line]]
@@ -45,6 +46,9 @@ foreach line [split [read $stream] \n] {
         }
         register {
             lappend registers [lrange $fields 1 end]
+        }
+        gate {
+            dict set gate_enables [lindex $fields 1] [lindex $fields 2]
         }
     }
 }
@@ -132,6 +136,20 @@ proc new_net {name} {
     return [dict get $new_nets $name]
 }
 
+# The clock gate in front of a start register, or NULL
+proc clock_gate_of {clock_pin} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 set rewired {}
 set scan_enable [$block findNet $scan_enable_port]
 foreach register $registers {
@@ -194,6 +212,40 @@ foreach register $registers {
 }
 
 # ------------------------------------------------------------------------------
+# Gate enables
+# ------------------------------------------------------------------------------
+
+# A marked register keeps its start gate, which takes the enable of the new
+# netlist's gate. Every register behind that start gate must be marked and
+# share the new enable, or the other registers would change too.
+set new_gate_enables [dict create]
+dict for {name enable} $gate_enables {
+    set gate [clock_gate_of [[start_inst $name] findITerm CLK]]
+    if {$gate eq "NULL"} {
+        error "$name is marked gate but has no clock gate in the start database"
+    }
+    dict set new_gate_enables [$gate getName] $enable
+}
+set enable_nets {}
+dict for {gate_name enable} $new_gate_enables {
+    set gate [$block findInst $gate_name]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set load [string map {\\ {}} [[$iterm getInst] getName]]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![dict exists $gate_enables $load] || [dict get $gate_enables $load] ne $enable} {
+            error "$load behind $gate_name does not share the gate's new enable"
+        }
+    }
+    set enable_pin [$gate findITerm ENA]
+    lappend enable_nets [[$enable_pin getNet] getName]
+    $enable_pin disconnect
+    $enable_pin connect [cone_net $enable]
+}
+puts "ECO gates: [dict size $new_gate_enables] start gates take new enables"
+
+# ------------------------------------------------------------------------------
 # Dead gates
 # ------------------------------------------------------------------------------
 
@@ -204,6 +256,7 @@ set sweep {}
 foreach entry $rewired {
     lappend sweep [[lindex $entry 1] getName]
 }
+lappend sweep {*}$enable_nets
 while {[llength $sweep]} {
     set net [$block findNet [lindex $sweep end]]
     set sweep [lrange $sweep 0 end-1]

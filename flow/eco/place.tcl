@@ -94,6 +94,22 @@ report_new_paths repaired
 # ------------------------------------------------------------------------------
 
 detailed_placement
+
+# Legalization takes the new cells to free sites, which in the loader's dense
+# area can lie far from their seeds, so setup and hold are repaired again from
+# the legal places, and the cells that this adds or sizes are legalized too.
+estimate_parasitics -placement
+report_new_paths legalized
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_new_hold_margin -hold_missed_only
+detailed_placement
+set eco_new_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" && ![$inst isPhysicalOnly]} {
+        lappend eco_new_cells [$inst getName]
+    }
+}
+
 optimize_mirroring
 check_placement -verbose
 global_connect

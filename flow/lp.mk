@@ -55,7 +55,8 @@ LP_VIEW_FILES     := $(patsubst $(VIEWS_DIR)/%,$(LP_VIEWS_DIR)/%,$(VIEW_FILES))
 
 # The gated design's own views: those that differ from the delivered design's
 LP_VIEWS_KEPT     := $(VIEWS_KEPT)/lp
-LP_VIEWS_OWN      := $(addprefix $(LP_VIEWS_DIR)/,$(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_shift.sdc)
+LP_VIEWS_OWN      := $(addprefix $(LP_VIEWS_DIR)/,$(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc \
+                       $(DESIGN)_shift.sdc)
 
 .PHONY: lp-final lp-gds lp-views lp-views-update
 

@@ -53,9 +53,9 @@ max    = 114
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The timing models and the shift constraints of the gated design are its
-# own. Its abstract and functional constraints must equal the delivered
-# design's, which are the ones kept.
+# The timing models and the mode constraints of the gated design are its own,
+# because their port budgets name the register nearest its own mean clock
+# arrival. Its abstract must equal the delivered design's, which is kept.
 [[rebuilt]]
 committed = "views/lp/dse_slow.lib"
 built     = "build/lp/flow/views/dse_slow.lib"
@@ -73,7 +73,7 @@ committed = "views/dse.lef"
 built     = "build/lp/flow/views/dse.lef"
 
 [[rebuilt]]
-committed = "views/dse_func.sdc"
+committed = "views/lp/dse_func.sdc"
 built     = "build/lp/flow/views/dse_func.sdc"
 
 [[rebuilt]]

@@ -107,13 +107,14 @@ include tests/gating/gating.mk
 
 # Two designs, a speed grade and the gated design are built and judged. The
 # frozen design (release 1.0) is built from the checkout and must give the
-# released layout. The delivered design is the selection-hold ECO on that
-# layout, made from the patched copy of the frozen sources (eco/). The
+# released layout. The delivered design is the ECO of the selection hold and
+# the loader mend on that layout, made from the patched copy of the frozen
+# sources (eco/). The
 # 1597.44 MHz grade is a new layout of the delivered design's netlist at the
 # grade's constraints. The gated design is the SRAM clock gating ECO on the
 # delivered layout, made from a copy with one more patch (eco/lp/). After the
 # copies are made, the checks of the sources run beside the builds, the
-# delivered and grade results are compared with the released ones, and then
+# delivered and grade results are compared with the signed-off ones, and then
 # the checks of the layouts and the equivalence proofs run side by side. Each
 # group runs in order, leaves its logs under build/ and stops the run on a
 # failure.
@@ -137,7 +138,7 @@ CI_GROUPS       := ci-sources ci-build ci-grade-build ci-placed ci-grade-placed 
 ci: versions eco-source lp-source
 	$(MAKE) --no-print-directory -j 1 synth eco-synth lp-synth
 	$(MAKE) --no-print-directory -j 3 ci-sources ci-build ci-grade-build
-	$(MAKE) --no-print-directory -j 1 released-check
+	$(MAKE) --no-print-directory -j 1 layouts-check
 	$(MAKE) --no-print-directory -j 6 ci-placed ci-grade-placed ci-routed ci-grade-routed ci-lp ci-proofs
 
 ci-sources:
@@ -155,10 +156,10 @@ ci-placed:
 ci-grade-placed:
 	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_PLACED)
 
-# The delivered and grade layouts equal release 1.3's byte for byte
-# (released-check), whose release run passed their routing and slack, so CI
-# runs only their rebuilt and frozen checks. Three routed checks side by side
-# ran out of memory.
+# The delivered and grade layouts equal byte for byte those whose whole
+# sign-off runs passed their routing and slack (layouts-check), so CI runs
+# only their rebuilt and frozen checks. Three routed checks side by side ran
+# out of memory.
 ci-routed:
 	$(MAKE) --no-print-directory -j 1 $(CI_ROUTED) ROUTED_CHECKS=rebuilt,frozen
 

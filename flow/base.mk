@@ -29,16 +29,16 @@ $(BASE_CHECKED): $(BASE_DEF) $(BASE_DEF_SUM)
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Released results
+# Signed-off layouts
 # ------------------------------------------------------------------------------
 
 # The delivered design's netlist and routed DEF and the grade's routed DEF,
-# as the release 1.3 run built them. A patch that reaches the delivered copy,
-# or a tool update, stops here.
-RELEASED_SUMS := flow/released.sha256
+# as built for the whole sign-off runs of runs/signoff.csv. A patch that
+# reaches the delivered copy, or a tool update, stops here.
+LAYOUT_SUMS := flow/layouts.sha256
 
-.PHONY: released-check
+.PHONY: layouts-check
 
-released-check: $(RELEASED_SUMS)
-	cd $(BUILD) && sha256sum -c $(abspath $(RELEASED_SUMS)) \
-	    || { echo "a released result differs from $(RELEASED_SUMS)"; exit 1; }
+layouts-check: $(LAYOUT_SUMS)
+	cd $(BUILD) && sha256sum -c $(abspath $(LAYOUT_SUMS)) \
+	    || { echo "a signed-off result differs from $(LAYOUT_SUMS)"; exit 1; }

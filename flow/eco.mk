@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.mk
-# Selection-hold ECO on the frozen release 1.0 layout
+# Delivered design's ECO on the frozen release 1.0 layout
 # ------------------------------------------------------------------------------
 # Included by the Makefile after flow/flow.mk, flow/base.mk and eco/eco.mk.
 # Each step reads the database of the one before and writes its own under

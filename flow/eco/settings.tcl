@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # settings.tcl
-# Settings of the selection-hold ECO
+# Settings of the delivered design's ECO
 # ------------------------------------------------------------------------------
 
 # Start registers beside which the new registers are placed, and whose clock

@@ -67,7 +67,7 @@
  
 --- a/tb/dse_tb_loader.svh
 +++ b/tb/dse_tb_loader.svh
-@@ -0,0 +1,433 @@
+@@ -0,0 +1,606 @@
 +// =============================================================================
 +// dse_tb_loader.svh
 +// Selections and writes at the end of a kernel update
@@ -115,13 +115,17 @@
 +  endcase
 +endfunction
 +
++// TABLE entries 0 to 2 as last written
++logic [7:0] loader_table [0:2] = '{LOADER_A, LOADER_B, LOADER_C};
++
 +function automatic logic [7:0] loader_entry(int symbol);
-+  case (symbol)
-+    0:       return LOADER_A;
-+    1:       return LOADER_B;
-+    default: return LOADER_C;
-+  endcase
++  return loader_table[symbol < 2 ? symbol : 2];
 +endfunction
++
++task automatic loader_table_write(input int symbol, input logic [7:0] entry);
++  register_write(TABLE_BASE + 16'(symbol), 32'(entry));
++  loader_table[symbol] = entry;
++endtask
 +
 +function automatic string loader_pair_name(logic [7:0] entry);
 +  return pair_name(scoreboard_pair(entry));
@@ -268,15 +272,22 @@
 +  return text == "" ? "none" : text;
 +endfunction
 +
-+// Updates of the case, the idle latency of the first and no gap before the next
-+function automatic void loader_check_updates(logic [7:0] due [$], longint estimate_cycle);
++// Updates of the case, each complete and in order
++function automatic bit loader_check_sent(logic [7:0] due [$]);
 +  if (loader_open)
 +    fail($sformatf("%s: update left open after %0d beats", loader_label, loader_beat));
 +  if (loader_pairs != due) begin
 +    fail($sformatf("%s: updates sent %s, where %s are due", loader_label, loader_list(loader_pairs),
 +                   loader_list(due)));
-+    return;
++    return 1'b0;
 +  end
++  return 1'b1;
++endfunction
++
++// Updates of the case, the idle latency of the first and no gap before the next
++function automatic void loader_check_updates(logic [7:0] due [$], longint estimate_cycle);
++  if (!loader_check_sent(due))
++    return;
 +  if (loader_starts[0] != estimate_cycle + 3)
 +    fail($sformatf("%s: beat 0 of %s on the bus %0d cycles after est_valid, 3 due", loader_label,
 +                   loader_pair_name(due[0]), loader_starts[0] - estimate_cycle));
@@ -295,10 +306,13 @@
 +int          loader_first   = 0;
 +bit          loader_written = 1'b0;
 +logic [31:0] loader_words [$];
++longint      loader_word_cycles [$];
 +
 +always @(posedge clk)
-+  if (loader_watch && !core_reset_recent() && est_valid === 1'b1)
++  if (loader_watch && !core_reset_recent() && est_valid === 1'b1) begin
 +    loader_words.push_back(est_data);
++    loader_word_cycles.push_back(cycle);
++  end
 +
 +// Symbols of a case: A, B, C, C for a replace, A, B before a disable, and
 +// A, B, B, B around a kernel write
@@ -322,10 +336,14 @@
 +  end
 +endtask
 +
++function automatic void loader_expect_beat_held(int beat, string update, string when);
++  if (!update_open || update_beat != beat || kern_valid !== 1'b1 || kern_ready !== 1'b0)
++    fail($sformatf("%s: beat %0d of %s not held %s (open %b, %0d beats taken, kern_valid %b, kern_ready %b)",
++                   loader_label, beat, update, when, update_open, update_beat, kern_valid, kern_ready));
++endfunction
++
 +function automatic void loader_expect_held(string when);
-+  if (!update_open || update_beat != loader_stall || kern_valid !== 1'b1 || kern_ready !== 1'b0)
-+    fail($sformatf("%s: beat %0d of A not held %s (open %b, %0d beats taken, kern_valid %b, kern_ready %b)",
-+                   loader_label, loader_stall, when, update_open, update_beat, kern_valid, kern_ready));
++  loader_expect_beat_held(loader_stall, "A", when);
 +endfunction
 +
 +task automatic loader_clear_overrun();
@@ -348,6 +366,7 @@
 +  stall_left     = 0;
 +  loader_written = 1'b0;
 +  loader_words.delete();
++  loader_word_cycles.delete();
 +  loader_record_clear();
 +  register_write(CONTROL, 32'h1);
 +  loader_first = estimates_seen;
@@ -449,6 +468,152 @@
 +endtask
 +
 +// -----------------------------------------------------------------------------
++// End of an update at the next estimate
++// -----------------------------------------------------------------------------
++
++// The loader handles an estimate at its edge 11, and an update whose kern_last
++// is taken at that edge is still in progress there. A's kern_last is placed
++// on edges 9 to 12 of the estimate S.
++localparam int LOADER_END_FIRST    = 9;
++localparam int LOADER_END_LAST     = 12;
++localparam int LOADER_HANDLED      = 11;
++
++// Kinds of the sweep
++localparam int LOADER_NONE_PENDING = 4;
++localparam int LOADER_PAIR_PENDING = 5;
++
++// Beat of S held until U has been handled
++localparam int LOADER_MIDDLE       = 20;
++
++localparam int LOADER_SPACING      = (12 * LOADER_PILOTS + LANES - 1) / LANES;
++
++// The sink counts stall_left down at every rising edge and drives kern_ready
++// from the falling edge after it. A count of n written between edges e and
++// e + 1 therefore lets the held beat go at edge e + n + 2. The count is
++// written on a falling edge, where the sink does not run.
++task automatic loader_take_at(input longint edge_cycle);
++  @(negedge clk);
++  if (edge_cycle - cycle - 1 < 0) begin
++    fail($sformatf("%s: kern_last of A cannot be taken at cycle %0d, which has passed", loader_label, edge_cycle));
++    stall_left = 0;
++  end
++  else
++    stall_left = int'(edge_cycle - cycle - 1);
++endtask
++
++// Symbols 0, 1, 2, 2 select A, B and entry 2 twice, the last estimate only
++// to show the overrun flag. With none pending, entry 2 is C, S is B, and U,
++// which is C, arrives while S is held at a middle beat, so U must wait for
++// S whether S started at once or waited behind A. With B pending behind A,
++// entry 2 is A, so S equals the pair in progress while A runs and cancels
++// B, and once B has taken over S waits behind it.
++task automatic loader_end_case(input int kind, input int end_edge);
++  logic [7:0] due [$];
++  logic [7:0] entry;
++  int         target;
++  bit         running;
++  bit         overrun_due;
++  longint     estimate_due;
++  int         measured;
++
++  running     = end_edge >= LOADER_HANDLED;
++  overrun_due = kind == LOADER_PAIR_PENDING && running;
++  entry       = kind == LOADER_NONE_PENDING ? LOADER_C : LOADER_A;
++  if (kind == LOADER_NONE_PENDING) begin
++    loader_label = $sformatf("kern_last of A at edge %0d of S, none pending", end_edge);
++    target       = 1;
++  end
++  else begin
++    loader_label = $sformatf("kern_last of A at edge %0d of S, B pending", end_edge);
++    target       = 2;
++  end
++  loader_stall = UPDATE_BEATS - 1;
++  if (loader_table[2] != entry)
++    loader_table_write(2, entry);
++  loader_open_case();
++
++  // A held on kern_last, and S at its middle beat
++  stall_update.push_back(updates_done);
++  stall_beat.push_back(UPDATE_BEATS - 1);
++  stall_length.push_back(1 << 30);
++  if (kind == LOADER_NONE_PENDING) begin
++    stall_update.push_back(updates_done + 1);
++    stall_beat.push_back(LOADER_MIDDLE);
++    stall_length.push_back(1 << 30);
++  end
++
++  for (int index = 0; index < 4; index++)
++    expect_estimate(EXPECT_WORD, OWN_MASK & ~OVERRUN_FIELD, loader_word(index < 3 ? index : 2, index, 1'b0));
++
++  loader_watch = 1'b1;
++  fork
++    begin
++      for (int index = 0; index < 4; index++)
++        loader_symbol(index < 3 ? index : 2);
++      pilot_pause();
++    end
++    begin
++      // est_valid is sampled at edge 12 of its estimate, and S follows the
++      // estimate before it at the symbol spacing
++      loader_wait_estimate(target);
++      for (int waited = 0; update_beat != UPDATE_BEATS - 1 && waited < DRAIN_TIMEOUT; waited++)
++        @(posedge clk);
++      loader_expect_held("before S");
++      estimate_due = loader_word_cycles[target - 1] + LOADER_SPACING;
++      loader_take_at(estimate_due - 12 + end_edge);
++
++      // Edge of S at which kern_last of A was taken
++      loader_wait_estimate(target + 1);
++      for (int waited = 0; loader_ends.size() == 0 && waited < DRAIN_TIMEOUT; waited++)
++        @(posedge clk);
++      if (loader_ends.size() != 0) begin
++        measured = int'(loader_ends[0] - (loader_word_cycles[target] - 12));
++        note($sformatf("%s: taken at edge %0d", loader_label, measured));
++        if (measured != end_edge)
++          fail($sformatf("%s: kern_last of A taken at edge %0d of S", loader_label, measured));
++      end
++
++      if (kind == LOADER_NONE_PENDING) begin
++        loader_wait_estimate(3);
++        repeat (LOADER_RELEASE)
++          @(posedge clk);
++        loader_expect_beat_held(LOADER_MIDDLE, "S", "after U");
++        @(negedge clk);
++        stall_left = 0;
++      end
++    end
++  join
++  estimates_drain();
++
++  for (int waited = 0; (update_open || cycle - last_kern_valid < LOADER_QUIET) && waited < DRAIN_TIMEOUT; waited++)
++    @(posedge clk);
++  loader_watch = 1'b0;
++
++  // Updates sent
++  due.push_back(LOADER_A);
++  if (kind == LOADER_NONE_PENDING) begin
++    due.push_back(LOADER_B);
++    due.push_back(LOADER_C);
++  end
++  else if (!running) begin
++    due.push_back(LOADER_B);
++    due.push_back(LOADER_A);
++  end
++  void'(loader_check_sent(due));
++
++  // Overrun flag, shown by the estimate after S
++  if (loader_words.size() == 4) begin
++    for (int index = 0; index < 3; index++)
++      if (loader_words[index][29] !== 1'b0)
++        fail($sformatf("%s: overrun flag set at estimate %0d of the case", loader_label, index));
++    if (loader_words[3][29] !== overrun_due)
++      fail($sformatf("%s: overrun flag %b after S, %b due", loader_label, loader_words[3][29], overrun_due));
++    if (loader_words[3][29] === 1'b1)
++      loader_clear_overrun();
++  end
++endtask
++
++// -----------------------------------------------------------------------------
 +// Run
 +// -----------------------------------------------------------------------------
 +
@@ -490,6 +655,14 @@
 +    for (int stall = LOADER_LATE; stall >= LOADER_EARLY; stall--) begin
 +      errors_before = errors;
 +      loader_case(kind, stall);
++      note($sformatf("%s: %0d errors", loader_label, errors - errors_before));
++    end
++
++  // kern_last of A on each edge around edge 11 of the next estimate
++  for (int kind = LOADER_NONE_PENDING; kind <= LOADER_PAIR_PENDING; kind++)
++    for (int end_edge = LOADER_END_LAST; end_edge >= LOADER_END_FIRST; end_edge--) begin
++      errors_before = errors;
++      loader_end_case(kind, end_edge);
 +      note($sformatf("%s: %0d errors", loader_label, errors - errors_before));
 +    end
 +

@@ -53,17 +53,17 @@ dse_hold,wire_length_um,541559
 dse_lp,bench_lanes,5
 dse_lp,bench_symbol_cycles,2458
 dse_lp,bench_update_latency,14
-dse_lp,cell_area_um2,11082.2
+dse_lp,cell_area_um2,11111
 dse_lp,core_area_um2,32344.4
 dse_lp,die_area_um2,33452.5
 dse_lp,excepted_endpoints,316
 dse_lp,exceptions,14
-dse_lp,hold_slack_ns,0.002338
+dse_lp,hold_slack_ns,0.003199
 dse_lp,lane_cycles_per_symbol,12290
 dse_lp,max_delays_ns,4.67817
 dse_lp,period_ns,0.678168
-dse_lp,power_mw,45.8148
-dse_lp,setup_slack_ns,0.02764
-dse_lp,synth_cells,63599
-dse_lp,timed_endpoints,49481
-dse_lp,wire_length_um,536359
+dse_lp,power_mw,45.8641
+dse_lp,setup_slack_ns,0.022115
+dse_lp,synth_cells,62305
+dse_lp,timed_endpoints,49529
+dse_lp,wire_length_um,541596

@@ -501,13 +501,13 @@ M1    The workload run is about 32 us of ring   high      The goal is at most 50
       + 45.2 = 58 mW, which a goal of 60 mW
       passes, and no port shows it.
 
-M2    eco/eco.mk applies every patch in eco/.   high      The patch lies in eco/lp/, outside    make released-check
+M2    eco/eco.mk applies every patch in eco/.   high      The patch lies in eco/lp/, outside    make layouts-check
       A patch eco/6_sram_clock_gate.patch                 the delivered copy's glob. The gated  (in CI), seen to fail
       enters the delivered copy, so                       copy has a list and key of its own.   with the patch in eco/
       build/eco/synth/dse.v gains eleven                  CI compares the delivered design's
       gates. That netlist feeds dse_hold and              synthesized netlist and routed DEF
       dse_1597, the frozen clock tree script              and the grade's routed DEF with the
-      stops on the grade ("no tree buffer                 checksums of release 1.3.
+      stops on the grade ("no tree buffer                 checksums of the signed-off layouts.
       within 100 um"), and dse_hold judges
       gated RTL against an ungated layout.
 
@@ -525,15 +525,75 @@ The checks of M1 to M3 and the copy recipe of K1 were seen to fail once on the g
 history bank 0 forced open, the gating run of the gated RTL stopped at its first counted edge with ``gating:
 pulse without chip enable at u_history.g_bank[0].u_sram.u_macro (ce_in 0, time 47.121 ns)``, and counted 66,310
 such pulses, while the bench itself passed. With the patch copied into eco/ as a sixth patch, in a scratch copy of
-the project, the delivered netlist held eleven SRAM gates and ``make released-check`` failed on
+the project, the delivered netlist held eleven SRAM gates and the checksum comparison, then named
+``released-check``, failed on
 ``eco/synth/dse.v: FAILED``. A netlist of the gated layout with one SRAM gate's test enable on ``scan_en`` made
 the scan check print ``FAIL  1 SRAM clock gates have a test enable that is not tied low``. A context line of the
 gated patch changed in a scratch copy stopped the gated copy's recipe with ``Hunk #1 FAILED at 15``, and no key
 was written. The third attempt of the plan, for which M3's clock tree hook was meant, was not needed and was not
 made.
 
-9. Checked and found sound
-==========================
+9. Review of release 1.5
+========================
+
+The loader mend (Design Plan, section 14) was read with the delivered loader, the bench, the ECO scripts and the
+frozen design's netlist. The cases below were found while the mend was built and are fixed.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+N1    The frozen design keeps the fault, so     high      The frozen side of the lockstep run   make lockstep (in CI),
+      the lockstep run of the frozen and                  is the frozen RTL with the loader     which gives 325
+      patched RTL no longer compares the                  mend applied, and the run compares    mismatches against
+      selection hold alone. Its stimulus                  the selection hold alone.             the frozen RTL
+      meets the fault, and with hold clear it                                                   without the mend
+      fails, first on ``kern_valid`` at
+      ``clk`` cycle 39469.
+
+N2    Release 1.0 clocks 45 of the changed      high      Registers marked ``gate`` in          hold-equiv and
+      loader registers through eleven                     flow/eco/registers.txt keep their     sign-off's equiv
+      inferred clock gates. The ECO keeps a               start gate, whose enable is           check; insert.tcl
+      start register's clock, so the old                  connected to the new netlist's        stops where a start
+      gate's enable would stay, and making                enable cone. The ECO stops where a    gate also clocks a
+      them multiplexers and clocking them in              start gate also clocks a register     register that is not
+      front of their gates lost 74 ps of                  that is not marked or that has        marked or has another
+      skew at the SRAM address registers.                 another new enable.                   new enable
+
+N3    Legalization takes the new loader         medium    place.tcl repairs setup and hold      sign-off's slack check
+      cells to free sites far from their                  once more from the legal places.      of dse_hold
+      seeds, and took the new logic from
+      +21.5 ps after repair to -50 ps.
+
+N4    A pair requested in the last three        low       The Interface Specification,          the loader run's
+      cycles before the ``kern_last``                     section 5.4, states the two           timing checks where
+      transfer, or one whose read-ahead rows              conditions of the no-gap rule.        the rule applies
+      are rewritten, cannot follow without a
+      gap, which the rule did not say.
+
+N5    The gated design's port budgets name      low       The gated design's functional         sign-off's rebuilt
+      the register nearest its own mean                   constraints are a view of its own,    check of dse_lp
+      clock arrival, which on the mended                  views/lp/dse_func.sdc.
+      layouts is another register than the
+      delivered design's.
+====  ========================================  ========  ====================================  ======================
+
+The checks of N1 and N2 were seen to fail once. The lockstep run against the frozen RTL without the mend gave
+``LOCKSTEP FAIL: 325 mismatches``. With ``pin_first`` left unmarked in a copy of flow/eco/registers.txt, the
+ECO's insert step stopped with ``u_loader.pin_first$_DFFE_PP_ behind u_loader.clockgate$_97 does not share the
+gate's new enable``. The loader run failed on the 15 cases of beats 43 to 47 on the delivered copy without the
+mend (Runs, the loader mend's record).
+
+Sign-off admits twelve bench runs, and the delivered bench has twelve, so the loader run follows the enable run
+after a core reset of its own. The first whole run of the delivered design left one new control mutant alive,
+``busy_now`` with ``pending_valid`` stuck at 1, which acts only in the cycle after a ``kern_last`` transfer. The
+loader run then gained a sweep of that transfer over edges 12 to 9 of the next estimate, which checks the boundary
+of the Interface Specification, section 5.3, and fails on that mutant at edge 10 with the next update cut short
+after 21 beats. In the four-state simulator the test-mode run of the bench stops on an unknown ``est_data``, on the
+delivered copy with and without the mend. It passes in the two-state simulator that sign-off uses, and it was
+not looked into further.
+
+10. Checked and found sound
+===========================
 
 The first check recomputed the following and found them sound: the stage budget at SS, clock-gate enables
 driven from flops, SRAM read timing after derate, the port budgets after the skew allowance, the idle update

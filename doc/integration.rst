@@ -147,10 +147,10 @@ wrote them, for a rising edge with an ideal transition at the pin.
 ==========  ======  =========================  ============================  ==========================
 Clock       Corner  Least tree path (ps)       Greatest tree path (ps)       Mean register arrival (ps)
 ==========  ======  =========================  ============================  ==========================
-clk         SS      134.9 (an estimate)        287.0                         271.4
+clk         SS      134.9 (an estimate)        287.7                         271.5
 clk         FF      87.7 (an estimate)         181.4                         170.4
-ring_clk    SS      259.2                      273.9                         267.4
-ring_clk    FF      155.1                      171.4                         165.5
+ring_clk    SS      260.1                      276.3                         269.4
+ring_clk    FF      155.1                      172.6                         166.6
 ==========  ======  =========================  ============================  ==========================
 
 The models give the insertion delay as their least and greatest clock tree paths. The least path of ``clk``
@@ -351,25 +351,27 @@ The block has sixteen scan chains, and chain i runs from ``scan_in[i]`` to ``sca
 ``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled, and ``scan_en`` selects the scan
 input of every flop and holds every clock gate open. In operation both are held low.
 
-The ECO adds ten scan flops, which it stitches between neighbouring ``clk`` flops of the chains nearest to them,
-never at a chain's end, so every scan output keeps its last flop. The chains are listed below, from the ECO's
-stitching report (``build/eco/flow/scan_chains.rpt``), which the scan shift check traces again in the final
-netlist. The kit's scan flop has an inverted output only, so a chain may deliver the complement of the bits
-shifted in.
+The ECO adds 22 scan flops, ten of the selection hold and twelve of the loader mend, which it stitches between
+neighbouring ``clk`` flops of the chains nearest to them, never at a chain's end, so every scan output keeps its
+last flop. The chains are listed below, from the ECO's stitching report (``build/eco/flow/scan_chains.rpt``),
+which the scan shift check traces again in the final netlist. The kit's scan flop has an inverted output only,
+so a chain may deliver the complement of the bits shifted in.
 
-=======  ===========================  ======  ========  =============  ==========================================
-Chains   Ports                        Flops   Latches   Output         Clocks
-=======  ===========================  ======  ========  =============  ==========================================
-0 to 7   scan_in[i] to scan_out[i]    737     0         inverted       clk
-8 to 13  scan_in[i] to scan_out[i]    736     0         as shifted in  clk
-14       scan_in[14] to scan_out[14]  745     0         inverted       clk
-15       scan_in[15] to scan_out[15]  737     1         inverted       ring_clk for the first 191 flops, then clk
-=======  ===========================  ======  ========  =============  ==========================================
+=================  ===========================  ======  ========  =============  ======================================
+Chains             Ports                        Flops   Latches   Output         Clocks
+=================  ===========================  ======  ========  =============  ======================================
+0 to 7             scan_in[i] to scan_out[i]    737     0         inverted       clk
+8, 10, 11 and 13   scan_in[i] to scan_out[i]    736     0         as shifted in  clk
+9 and 14           scan_in[i] to scan_out[i]    740     0         as shifted in  clk
+12                 scan_in[12] to scan_out[12]  738     0         as shifted in  clk
+15                 scan_in[15] to scan_out[15]  748     1         as shifted in  ring_clk for the first 191 flops, then
+                                                                                 clk
+=================  ===========================  ======  ========  =============  ======================================
 
-A full load takes 745 shift cycles. Chain 14 holds nine of the new flops and chain 15 one, so the outputs of both
-changed polarity against release 1.0 (736 flops each, as shifted in). In chain 15 the lockup latch passes the last
-``ring_clk`` bit to the first ``clk`` flop. The scan shift simulation of ``make hold-check-scan`` traced these
-lengths and polarities in the final netlist of the ECO layout and flushed every chain through it without an error.
+A full load takes 748 shift cycles. Chains 9 and 14 hold four of the new flops each, chain 12 two and chain 15
+twelve, so every chain output has the polarity of release 1.0. In chain 15 the lockup latch passes the last
+``ring_clk`` bit to the first ``clk`` flop. The scan shift simulation of ``make hold-check-scan`` traces these
+lengths and polarities in the final netlist of the ECO layout and flushes every chain through it.
 
 11. Hand-off views
 ==================
@@ -444,7 +446,7 @@ The following was not checked:
 ================
 
 The block comes in two grades of one design. The standard grade runs ``clk`` at 1474.56 MHz (678.168 ps) and is
-the delivered layout of release 1.2. The 1597.44 MHz grade runs it at 626.001 ps and is a layout of its own,
+the delivered layout. The 1597.44 MHz grade runs it at 626.001 ps and is a layout of its own,
 placed and routed from the same netlist, floorplan, pins and pin order. Both have the same function, ports,
 outline, pin order and abstract, so a chip can take either into the same place. The files of each grade are
 given below.
@@ -469,9 +471,9 @@ constraints, whose ``create_clock`` of ``clk`` gives 678.168 or 626.001 ps. A GD
 grade whose models were loaded, because the two layouts place and route the cells differently.
 
 The grade's clock tree is its own. In the sessions that wrote its timing models, the mean register arrival of
-``clk`` is 203.0 ps at SS and 136.1 ps at FF, and that of ``ring_clk`` 211.7 and 138.4 ps, against 271.4,
-170.4, 267.4 and 165.5 ps in the standard grade (section 5.2). A chip tree balanced for one grade therefore
-misplaces the other's port registers by up to 68 ps. Its scan chains are stitched by the same rule but hold other flops, and the scan
+``clk`` is 208.8 ps at SS and 139.4 ps at FF, and that of ``ring_clk`` 213.2 and 139.1 ps, against 271.5,
+170.4, 269.4 and 166.6 ps in the standard grade (section 5.2). A chip tree balanced for one grade therefore
+misplaces the other's port registers by up to 63 ps. Its scan chains are stitched by the same rule but hold other flops, and the scan
 shift check of ``make grade-check-scan`` traces them in its final netlist.
 
 The figures of the sections before this one belong to the standard grade.
@@ -482,8 +484,8 @@ The figures of the sections before this one belong to the standard grade.
 In the gated design each SRAM's clock runs only in the cycles in which the SRAM is read or written. An ICGx4 at
 each SRAM's clock pin, enabled by the SRAM's chip enable, takes the place of the buffer that drove the pin, and
 its test enable is tied low, so the SRAMs stay stopped in scan shift. The function, ports, outline, pins, pin
-order, abstract and functional constraints are those of the standard grade, and every other cell keeps its
-place, so a chip can take it into the same place. Its clock tree keeps the standard grade's register arrivals,
+order and abstract are those of the standard grade, and every other cell keeps its place, so a chip can take it
+into the same place. Its clock tree keeps the standard grade's register arrivals,
 and the SRAMs are clocked later by the gate's delay. The gated design runs at 1474.56 MHz only, since the
 1597.44 MHz grade has no gating. Each layout goes with the configuration and views below, and a GDS, netlist and
 SPEF belong to the layout whose timing models were loaded.
@@ -495,7 +497,7 @@ Configuration       signoff/dse_hold.toml        signoff/dse_1597.toml          
 Abstract (LEF)      views/dse.lef                views/dse.lef                    views/dse.lef
 Timing model, SS    views/dse_slow.lib           views/1597/dse_slow.lib          views/lp/dse_slow.lib
 Timing model, FF    views/dse_fast.lib           views/1597/dse_fast.lib          views/lp/dse_fast.lib
-Constraints, func   views/dse_func.sdc           views/1597/dse_func.sdc          views/dse_func.sdc
+Constraints, func   views/dse_func.sdc           views/1597/dse_func.sdc          views/lp/dse_func.sdc
 Constraints, shift  views/dse_shift.sdc          views/1597/dse_shift.sdc         views/lp/dse_shift.sdc
 Layout (GDS)        build/eco/flow/6_final.gds   build/grade/layout/6_final.gds   build/lp/flow/6_final.gds
 Netlist             build/eco/flow/6_final.v     build/grade/layout/6_final.v     build/lp/flow/6_final.v
@@ -503,6 +505,6 @@ Parasitics          build/eco/flow/6_final.spef  build/grade/layout/6_final.spef
 ==================  ===========================  ===============================  ==========================
 
 The gated design's timing models differ from the standard grade's in the minimum pulse width of ``clk`` and in
-small figures, and its shift constraints in the reference pins of the port budgets, which name the register
+small figures, and its mode constraints in the reference pins of the port budgets, which name the register
 nearest the mean clock arrival. Its SRAM power is the figure of the Design Plan, section 13.2, and its clock
 gates are reported in the run record of the gated design.

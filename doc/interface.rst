@@ -307,11 +307,13 @@ Beats b     SRAM                            Row
 5.3 Requests
 ------------
 
-Each estimate carries a selected pair S, made of its time_kernel and freq_kernel. The loader compares S with
+Each estimate carries a selected pair S, made of its time_kernel and freq_kernel. The loader handles S at edge 11
+of the estimate. An update is in progress from the edge that starts it until the edge at which its ``kern_last``
+is transferred, and an estimate whose edge 11 is that edge still finds it in progress. The loader compares S with
 NEWEST, the newest pair requested. NEWEST is the pending pair if there is one, else the pair in progress if an
 update runs, else the last pair sent. After reset there is none. The force flag is set by a rising edge of
-CONTROL.enable and by every kernel write, and is cleared by the next estimate. The outcome of an estimate is
-given below.
+CONTROL.enable and by every kernel write, and is cleared by the next estimate. The outcome of an estimate is given
+below.
 
 =====  ============================================  ============  ==============================================
 Case   Estimate                                      Loader idle   Update in progress
@@ -338,12 +340,13 @@ update ends, the pending pair, if any, starts. No update starts while the block 
 5.4 Timing
 ----------
 
-With the loader idle, ``kern_valid`` of beat 0 is first high in the cycle after edge 14, three cycles after
-the ``est_valid`` cycle of the estimate that requested it. A pending update starts without an idle cycle:
-while ``kern_ready`` is high, its beat 0 is on the bus in the cycle after the previous update's ``kern_last``
-was transferred. The update latency of an estimate is 11 plus the number of cycles from its ``est_valid`` to
-the first cycle with ``kern_valid`` high for its update, and is 14 with the loader idle. Its bound is given in
-the Integration Notes, section 9.
+With the loader idle, ``kern_valid`` of beat 0 is first high in the cycle after edge 14, three cycles after the
+``est_valid`` cycle of the estimate that requested it. A pending update starts without an idle cycle: while
+``kern_ready`` is high, its beat 0 is on the bus in the cycle after the previous update's ``kern_last`` was
+transferred, if its pair was requested at least three edges before that transfer and no kernel write to the first
+four rows of its time kernel was performed after the request. The update latency of an estimate is 11 plus the
+number of cycles from its ``est_valid`` to the first cycle with ``kern_valid`` high for its update, and is 14 with
+the loader idle. Its bound is given in the Integration Notes, section 9.
 
 6. Configuration ring
 =====================
@@ -424,8 +427,9 @@ same node has been performed or dropped. The time a write takes is not specified
 refused packet.
 
 A register write is performed in the core some cycles after its last flit. A kernel write is performed in the
-first cycle in which the loader does not read the addressed SRAM, and whether an update in progress streams
-the old or the new contents of that row is free. Every kernel write sets the force flag (section 5.3).
+first cycle in which the loader does not read the addressed SRAM. Whether an update in progress streams the old or
+the new contents of that row is free, and an update that is not yet in progress streams the new contents. Every
+kernel write sets the force flag (section 5.3).
 
 7. Registers
 ============
@@ -574,7 +578,8 @@ No.   Requests                                      Outcome
 
 2     ring kernel write and a loader read of the    The write waits for a cycle without a loader read of that
       same kernel SRAM                              SRAM. Whether an update in progress streams the old or the new
-                                                    row is free. The write sets the force flag.
+                                                    row is free, and an update not yet in progress streams the
+                                                    new row. The write sets the force flag.
 
 3     new selection while an update runs            Section 5.3: the selection becomes pending, replaces the
                                                     pending pair, or cancels it, with the overrun flag where a

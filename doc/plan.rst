@@ -842,8 +842,8 @@ Figure            Max      Reason
 ================  =======  =================================================================================
 cells_moved       0        every start cell keeps its place, apart from the removed cone cells
 cells_resized     0        every start cell keeps its master
-cells_added       590      twice the 295 cells of release 1.1, a regression bound on the same ECO
-nets_rerouted     1,942    twice the 971 nets of release 1.1, a regression bound on the same ECO
+cells_added       1,472    twice the 736 cells of the ECO with the loader mend (section 14.4), a regression bound
+nets_rerouted     3,562    twice the 1,781 nets of the ECO with the loader mend, a regression bound
 ================  =======  =================================================================================
 
 The two ceilings are not limits of the specification. They catch a change of the flow that spreads the ECO.
@@ -1013,7 +1013,7 @@ target checks on the three layouts. While a ``dse_1597:`` row stands in a pendin
 without the release bars and print that it is not signed off (Design Review, L2). CI builds the grade's layout
 and views and runs its early, floorplan, scan, target, routed (routing, slack, rebuilt views and frozen) and
 equivalence checks. Since release 1.4 its routed checks in CI are the rebuilt views and frozen checks only, and
-its layout is compared with release 1.3's by checksum (section 13.4).
+its layout is compared by checksum with the layout that its whole run judged (sections 13.4 and 14.6).
 
 Release 1.3 is signed off when the three configurations give SIGNOFF PASS in one release run on a clean
 checkout, the frozen checks included, and the scan and target checks pass on the three layouts. The release
@@ -1120,8 +1120,8 @@ Layout                build/lp/flow/6_final.def and .gds
                       replaced buffers under except (signoff/dse_lp_frozen.toml, generated from the ECO's list)
 ECO goals             cells moved 0; cells resized, added and removed and nets rerouted at most twice the first
                       routed figures, as regression bounds
-Rebuilt files         views/lp/dse_slow.lib, dse_fast.lib and dse_shift.sdc, and views/dse.lef and
-                      views/dse_func.sdc against the gated design's abstract and functional constraints
+Rebuilt files         views/lp/dse_slow.lib, dse_fast.lib, dse_func.sdc and dse_shift.sdc, and views/dse.lef
+                      against the gated design's abstract
 ====================  ==========================================================================================
 
 Beside sign-off's checks, the gated design has the proofs and runs below.
@@ -1139,8 +1139,9 @@ Gating run                      the workload run of the gated RTL and of the fin
                                 lp-gating-open)
 Scan, floorplan, targets        make lp-check-scan, lp-check-floorplan and lp-check-targets; the scan check
                                 fails on an SRAM gate whose test enable is not tied low
-Released results                make released-check: the delivered design's synthesized netlist and routed DEF and
-                                the grade's routed DEF against the checksums of release 1.3 (Design Review, M2)
+Signed-off layouts              make layouts-check: the delivered design's synthesized netlist and routed DEF and
+                                the grade's routed DEF against the checksums of the layouts that their whole runs
+                                judged (Design Review, M2)
 ==============================  ==================================================================================
 
 A mutant that holds a gate's enable high shows at no port, only in power. ``make signoff`` and ``make release``
@@ -1148,10 +1149,10 @@ run ``dse``, ``dse_hold``, ``dse_1597`` and ``dse_lp`` whole, then the scan and 
 layouts. While a ``dse_lp:`` row stands in a pending list, they run the gated design without the release bars
 and print that it is not signed off. CI builds the gated layout and views and runs its routed (routing, slack,
 rebuilt views and frozen) checks, its equivalence proofs, the lockstep run, the gating runs and the comparison
-with the released results. CI aims at 30 minutes and must stay within 50. With the third routed check side by
+with the signed-off layouts. CI aims at 30 minutes and must stay within 50. With the third routed check side by
 side with the other two, CI of commit 3c7bc53 ran out of memory (the grade's router check was killed) after
-55 minutes. Since the released-check finds the delivered and grade layouts equal byte for byte to those that the
-release run of release 1.3 signed off, CI runs only the rebuilt and frozen checks on those two layouts, and
+55 minutes. Since layouts-check finds the delivered and grade layouts equal byte for byte to those that their
+whole sign-off runs judged, CI runs only the rebuilt and frozen checks on those two layouts, and
 routing and slack on the gated layout alone. The whole runs of ``make signoff`` and ``make release`` judge all
 four layouts in full.
 
@@ -1159,3 +1160,126 @@ Release 1.4 is signed off when the four configurations give SIGNOFF PASS in one 
 the goal and frozen checks included, and the scan and target checks pass on the four layouts. The gated design's
 whole run with the release bars passed on a clean checkout of commit fd39342 (run record of the gated design);
 the release run of all four together has not been made.
+
+14. Release 1.5: loader mend
+============================
+
+14.1 Function
+-------------
+
+An update is in progress from the edge that starts it until the edge at which its ``kern_last`` is transferred,
+and a pair selected before then is pending (Interface Specification, sections 5.3 and 5.4). The request rules,
+the clear of enable and kernel writes act on that state. The frozen design, release 1.0, is kept as it is, as the
+base of the ECOs, and its loader ends an update at the edge that issues the last SRAM read, up to five beats
+before ``kern_last`` is transferred. The mend goes into every configuration that carries the delivered loader:
+``dse_hold``, ``dse_1597`` and ``dse_lp``.
+
+14.2 Implementation
+-------------------
+
+The loader sees the ``kern_last`` transfer through a register, ``last_taken``, so ``kern_ready`` stays off the
+request logic, as it stays off the read logic through ``popped``. In the cycle after the transfer the pending
+pair already counts as the update in progress, so an estimate whose edge 11 is the edge after the transfer finds
+it in progress, and one whose edge 11 is the transfer edge finds the old update still in progress.
+
+Once the update in progress has issued its last read, the loader reads the pending pair ahead, so that its beat 0
+follows ``kern_last`` with no gap while ``kern_ready`` is high. ``kern_last`` holds one of the five credits until
+it is transferred, so at most four beats are read ahead, all of them rows 16t to 16t + 3 of SRAM 0. Each beat
+carries a read-ahead mark through the address, macro and read stages, and the FIFO counts the marked beats at
+its tail. The marks are cleared in the cycle after the transfer, when those beats belong to the update in
+progress.
+
+The read-ahead beats are flushed in three cases. An estimate with another pair replaces or cancels the pending
+pair, and a clear of enable drops it. In both cases the flush acts in the cycle of the request. The marked beats
+leave the address, macro and read stages, the FIFO tail moves back by the marked count, the credits return, and
+a marked beat is not loaded into the output register. A replacing pair is read from its beat 0 in the same
+cycle. In the third case a kernel write waits for a row that was read ahead. The loader then issues no read for
+one cycle, so that the write is performed, flushes the marked beats and reads the pending pair again from beat 0
+in the next cycle. A row written before an update starts therefore reaches the filter with its new contents.
+
+The idle latency stays 14 cycles, because an estimate with the loader idle starts its reads in the same cycle
+as before. A pair that is pending when the last read of the update in progress is issued starts without a gap,
+as in release 1.2. A pair requested less than three edges before the transfer, and one whose read-ahead rows are
+rewritten, leave a gap, as the Interface Specification, section 5.4, states.
+
+Timing set the form of three parts. While a pair is read ahead it is the pending pair, so the flush of the request
+rules reduces to an estimate with another pair or a clear of enable, and needs only a compare beside the request
+rules. The FIFO pointers are prepared for a held and for an advancing output register, and ``kern_ready`` selects
+between them last, as it does in release 1.0. The pair read is taken from ``pending_pair`` or ``current_pair``,
+with no register of its own. The mend adds twelve flops: ``last_taken``, ``read_active``, ``read_ahead``, the
+read-ahead marks of the three stages, and the 3-bit counts of read-ahead beats issued and held in the FIFO.
+
+14.3 Patches and tests
+----------------------
+
+The mend is two patches of the delivered copy, applied after the five of release 1.2, so the gated copy carries
+them too.
+
+====================  ==========================================================================================
+Patch                 Changes
+====================  ==========================================================================================
+6_loader.patch        RTL of ``dse_loader``
+7_loader_bench.patch  the loader run (tb/dse_tb_loader.svh), and the design description, whose enable run is
+                      followed by it (``+test=enable +then=loader``)
+====================  ==========================================================================================
+
+The loader run builds the three cases of the fault at the end of an update of pair A = (1, 4): a replacing
+selection, a clear of enable and a kernel write to the first row of the pending pair B = (2, 5). Each case runs
+with ``kern_ready`` first held low on each of A's beats 43 to 47, and again on beat 42, 18 cases in all. A sweep
+then takes A's ``kern_last`` at edges 12, 11, 10 and 9 of the next estimate S, once with no pair pending and once
+with B pending and S equal to A, eight cases that check the boundary of section 14.2 and measure the edge that
+each one hit. The run checks the updates sent, every beat against the kernel rows as they stood when its update
+first showed ``kern_valid``, beat 0 three cycles after ``est_valid`` with the loader idle, the next update's beat
+0 in the cycle after ``kern_last`` where the rule of section 5.4 applies, and the overrun flag. Sign-off admits twelve bench runs, so
+the loader run follows the enable run after a core reset of its own. On the delivered copy without the mend, the
+15 cases on beats 43 to 47 fail and the three on beat 42 pass.
+
+The frozen design keeps the fault, so the lockstep run of section 11.6 compares the patched RTL with the frozen
+RTL with the loader mend applied (build/eco/lockstep_mended), and compares the selection hold alone. Against the
+frozen RTL without the mend it fails where the stimulus meets the fault.
+
+14.4 ECO
+--------
+
+The mend is added to the delivered design's ECO (section 10.3), which is made again from the frozen design's
+routed database. flow/eco/registers.txt adds the loader registers whose next state changes and the new ones.
+Release 1.0 clocks 45 of them (``sram_address``, ``current_pair``, ``pending_pair``, ``pin_select``,
+``pin_first`` and ``pin_last``) through eleven inferred clock gates, whose enables change with the mend. These
+registers are marked ``gate``. ``cones.py`` then also traces the enable cone of the new netlist's gate in front
+of each, and ``insert.tcl`` connects the start gate's enable to that cone and sweeps the old enable cone. It stops
+if a start gate also clocks a register that is not marked or that has another new enable. The twelve new flops
+join the free clock beside loader registers.
+
+Legalization moves new cells to free sites, which in the loader's dense area can lie far from where the repair
+placed them. ``place.tcl`` therefore repairs setup and hold once more from the legal places and legalizes the
+cells that this adds.
+
+14.5 Layouts
+------------
+
+The frozen design is not changed, and ``make base`` still stops unless its routed DEF matches release 1.0's. The
+three configurations that carry the delivered loader are laid out again from the mended netlist, each by the
+method that made it before.
+
+==============  ===================================================================================
+Configuration   Layout
+==============  ===================================================================================
+``dse_hold``    the delivered design's ECO on the frozen routed database (section 14.4)
+``dse_1597``    a new layout by the frozen flow at the grade's constraints, as the third attempt of
+                section 12.3
+``dse_lp``      the gating ECO of section 13.3 on the new delivered layout
+==============  ===================================================================================
+
+The gated design's functional constraints now name another reference register than the delivered design's,
+because its mean clock arrival moved, so they are a view of its own (views/lp/dse_func.sdc). No ECO or metal
+script became unused, because each layout is made by the same scripts as before.
+
+14.6 Sign-off
+-------------
+
+The configurations are those of releases 1.2 to 1.4, with the delivered design's ECO goals renewed (section
+11.4), the frozen tables and views generated again, and the gated design's functional constraints as its own
+view. ``make layouts-check`` compares the delivered design's synthesized netlist and routed DEF and the grade's
+routed DEF with those that the whole runs of release 1.5 judged, so that CI can keep leaving their routing and
+slack to those runs (section 13.4). Release 1.5 is signed off when the four configurations give SIGNOFF PASS in
+one release run on a clean checkout and the scan and target checks pass on the four layouts.

@@ -12,43 +12,50 @@ them from kernel SRAM to the filter. A register ring on its own clock programs i
 
 The picture shows the routed design (supply straps hidden): the history SRAMs in mirrored pairs along the north
 edge, the kernel SRAMs in the north-east, the pilot window at the west end, and the south and west pins. It is
-made by `make eco-readme-picture` from the ECO layout, which is equal byte for byte to the release 1.1 layout that
-the picture was first drawn from (whole sign-off run of commit c5c2db8).
+made by `make eco-readme-picture` from the delivered design's ECO layout with the loader mend (routed DEF with
+SHA-256 beginning c26ac3c6), which the whole sign-off run whole_hold judged.
 
 ## Status
 
-**Release 1.4, the gated design `dse_lp`, passes its whole sign-off with the release bars on a clean checkout of
-commit fd39342 (SIGNOFF PASS, 31 passed, the frozen and goal checks included), and CI passes; the release run of
-all four configurations together is open.** It gates each SRAM's
-clock by its own chip enable, as a functional ECO on the delivered layout, in a configuration of its own
-(signoff/dse_lp.toml) with the locked goal of at most 50 mW over the whole workload run (Design Plan, section 13;
-[runs/sram_clock_gating.rst](runs/sram_clock_gating.rst)). The function, ports, outline, pins, pin order and
-every placed cell of the delivered design are kept, and eleven ICGx4 gates with tie cells replace the buffers at
-the SRAM clock pins. The first attempt met every check, so the plan's second and third attempts were not made.
-The table gives the main figures of the gated design against the delivered one.
+**Release 1.5 mends the loader of the delivered design: an update stays in progress until its `kern_last` is
+transferred, as the Interface Specification, sections 5.3 and 5.4, gives.** The loader of releases 1.0 to 1.4
+ended an update when it issued the last SRAM read, up to five beats before `kern_last`, so a selection, a clear of
+enable or a kernel write in that window was handled as if the next update had started. The mend is an RTL patch
+of the delivered copy with a loader run of its own, made again as the delivered design's ECO on the frozen layout,
+and carried by every configuration that uses the delivered loader: `dse_hold`, the 1597.44 MHz grade `dse_1597`
+(a new layout of the same netlist) and the gated design `dse_lp` (its gating ECO on the new delivered layout).
+The frozen design `dse`, release 1.0, keeps the fault as the base of the ECOs (Design Plan, section 14;
+[runs/loader_mend.rst](runs/loader_mend.rst)).
 
-| Figure | Delivered (dse_hold) | Gated (dse_lp) | Source of the gated figure |
+The delivered design passed its whole sign-off on the mended layout (run whole_hold: SIGNOFF PASS, 30 passed,
+setup +22.1 ps, hold +3.9 ps), and so did the gated design (run whole_lp_mend: SIGNOFF PASS, 30 passed, 45.9 mW over the whole workload run). The grade's
+layout passed sign-off's slack, routing, rebuilt and frozen checks and its own checks, and its whole run was not
+made. CI passes on clean checkouts. **The release run of the four configurations is open, so release 1.3 (commit
+85e7acc) stays the last release signed off by a release run, and it carries the loader fault.** No row stands in
+signoff/pending, and the lock check passes. The table compares the three layouts before and after the mend.
+
+| Figure | Before the mend (release 1.3 and 1.4 runs) | Mended layouts | Source |
 |---|---|---|---|
-| Power, whole workload run (goal at most 50 mW) | 88.8 mW | 45.8 mW | run lp_power |
-| Power, traffic window (core enabled) | 108.7 mW | 67.8 mW | runs hold_window, lp_window |
-| SRAM clock pins, whole run | 43.6 mW | 0.9 mW | power by class |
-| Setup slack, SS / hold slack, FF (func) | +27.6 / +3.9 ps | +27.6 / +2.3 ps | run lp_routed |
-| Smallest SRAM clock advance at FF | 19.2 ps | 5.0 ps | SRAM timing report |
-| Cells added, removed, moved, resized; nets rerouted | | 22, 11, 0, 0; 57 | run lp_routed, frozen |
-| Static IR drop | 0.51% | 0.33% | run lp_power |
+| Loader run, kern_ready held low from beat 43 to 47 / 42 of an update | 15 of 15 fail / 3 of 3 pass | 18 of 18 pass, and the 8 cases of its boundary sweep | loader run |
+| Setup slack at SS, dse_hold / dse_1597 / dse_lp | +27.6 / +19.8 / +27.6 ps | +22.1 / +11.3 / +22.1 ps | sign-off slack |
+| Hold slack at FF, dse_hold / dse_1597 / dse_lp | +3.9 / +2.7 / +2.3 ps | +3.9 / +3.5 / +3.2 ps | sign-off slack |
+| Delivered ECO against the frozen layout: cells added, removed, moved, resized; nets rerouted | 295, 219, 0, 0; 971 | 736, 395, 0, 0; 1,781 | frozen |
+| Gated ECO against the delivered layout | 22, 11, 0, 0; 57 | 22, 11, 0, 0; 57 | frozen |
+| Update latency with the loader idle | 14 cycles | 14 cycles | bench |
 
-The delivered design's figures come from the release run of release 1.3, and the gated design's from the runs
-named, all on the same gated layout (routed DEF with SHA-256 beginning 52fa9f31), which the run with the release
-bars rebuilt from the clean checkout and judged with the same figures. Release 1.3 stays the hand-off until a
-release run of all four configurations passes. The speed grade has no gating in this release.
+Release 1.4, the gated design, passed its whole sign-off with the release bars on a clean checkout of commit
+fd39342 (SIGNOFF PASS, 31 passed), and its release run of all four configurations was not made before the mend,
+so release 1.4 was never signed off as a whole. Its gating ECO runs unchanged on the mended delivered layout
+(Design Plan, section 13; [runs/sram_clock_gating.rst](runs/sram_clock_gating.rst)): power over the whole workload
+run was 45.8 mW against the goal of at most 50 mW, with the delivered design at 88.8 mW. The speed grade has no
+gating.
 
 **Release 1.3 is commit 85e7acc**, signed off by its release run on a clean checkout (`make release`): SIGNOFF
 PASS for dse (29 passed), dse_hold (31 passed) and dse_1597 (31 passed), the frozen checks included, and the
 scan and target checks passed on the three layouts ([runs/release_1_3.rst](runs/release_1_3.rst)). The commits
 of release 1.4 after 85e7acc add the gated design and leave the sources and layouts of the three released
-configurations as they were. Shared make rules and scripts were widened to serve the gated design too (the copy
-recipe, the frozen table generator, the scan check), and CI finds the delivered design's netlist and routed DEF and
-the grade's routed DEF equal byte for byte to those of release 1.3 (`make released-check`).
+configurations as they were. The layouts of release 1.3 carry the loader's fault, and release 1.5 replaces the
+three that use the delivered loader.
 
 Release 1.3 adds a 1597.44 MHz speed grade of the delivered design, `dse_1597`, for a chip whose modem clock is
 52 times the sample rate (626.001 ps). Its function, RTL, tests, outline, pins, pin order and abstract are those
@@ -80,112 +87,112 @@ Release 1.0 is commit 172a439 and release 1.1 commit 76a725a, each signed off by
 
 - `make base` builds release 1.0, the frozen design, under build/flow from the checkout, and stops unless its
   routed DEF matches the released checksum ([flow/base_def.sha256](flow/base_def.sha256)).
-- `make eco-final eco-gds eco-views` builds the ECO from that database under build/eco/flow. Its routed DEF,
-  placed DEF and synthesized netlist are equal byte for byte to those of release 1.1.
+- `make eco-final eco-gds eco-views` builds the ECO from that database under build/eco/flow. With the loader
+  mend its results differ from those of releases 1.1 to 1.4, and `make layouts-check` compares its synthesized
+  netlist and routed DEF, and the grade's routed DEF, with those that the whole runs of release 1.5 judged
+  ([flow/layouts.sha256](flow/layouts.sha256)).
 
 The RTL is frozen at LANES = 5 with the outline fixed (core 254.34 x 127.17 um, die 258.66 x 129.33 um). The
 findings of the reviews, C1 to C4 for release 1.0, H1 to H15 for release 1.1, K1 to K4 for release 1.2, L1 to L5
-for release 1.3 and M1 to M3 for release 1.4, are fixed or answered and covered as the Design Review, sections 4
-to 8, lists.
+for release 1.3, M1 to M3 for release 1.4 and N1 to N5 for release 1.5, are fixed or answered and covered as the
+Design Review, sections 4 to 9, lists.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured result for the delivered design, the
-ECO (dse_hold). Figures marked S come from the release run of commit 8c5c887 on a clean checkout (its record check
-found them equal to the recorded figures of the whole run of commit 09c31dd), and those marked C from the project's
-own checks that `make release` ran after it on the same layout. The release run of release 1.3 (commit 85e7acc)
-gave the same setup and hold slack, synthesized cells and power, and its record check found its figures within
-2% of the recorded ones. Timing figures are
+ECO (dse_hold) with the loader mend. Figures marked S come from its whole sign-off run whole_hold (`--record`, on
+the working tree of commit 88dc385, routed DEF with SHA-256 beginning c26ac3c6), and those marked C from the
+project's own checks in CI of commit 88dc385 on a clean checkout, on the same layout, which layouts-check found equal. Timing figures are
 sign-off's, with extracted parasitics and 5% OCV, and paths through the SRAMs rest on their typical-only timing
 model, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, setup (func) | slack >= 0 at 678.168 ps | +27.6 ps | S, slack |
+| Core clock at SS, 0.63 V, 100 C, setup (func) | slack >= 0 at 678.168 ps | +22.1 ps | S, slack |
 | Hold at FF (func) | slack >= 0 | +3.9 ps | S, slack |
 | Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | S, slack |
 | Ring clock | 100 MHz, asynchronous | timed, crossings bounded | S, crossings and constrained |
 | Port budgets (pilot 300, kernel 340, estimate 270 ps, ring 4 ns) | met | met (slack above) | S, slack |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
-| Full scan, 16 chains within 5% | 5% | 736 to 745 flops (1.22%), all chains shift | C, check-scan |
-| Clock gating | throughout | 455 clock gates | final netlist of the frozen design (the ECO adds none) |
+| Full scan, 16 chains within 5% | 5% | 736 to 748 flops (1.63%), all chains shift | C, check-scan |
+| Clock gating | throughout | 455 clock gates | final netlist of the frozen design (the ECO adds none and keeps every one) |
 | Outline 2:1, long edge south, 60% starting utilization | 60% | 59.8%, 254.34 x 127.17 um core | floorplan report |
 | Pins: buses south, ring, clocks, resets and scan west | no pins north or east | held by check-floorplan | CI |
 | Signal routing M2 to M7, M8 and M9 for power | M7 top signal layer | M7 | S, routing |
-| SLVT share of cells | at most 32% | 8.6% | C, check-targets |
+| SLVT share of cells | at most 32% | 8.9% | C, check-targets |
 | Static IR drop per rail | at most 3% | 0.51% (3.55 mV), an estimate (SRAM power from the specification) | S, ir |
-| Power over the whole workload run, which is mostly boot with the core disabled | | 88.8 mW, an estimate | S, power |
-| Port register skew | within 30 ps | 6.6 ps | S, clocks |
+| Power over the whole workload run, which is mostly boot with the core disabled | | 88.9 mW, an estimate | S, power |
+| Port register skew | within 30 ps | 7.8 ps | S, clocks |
 | Update latency, last accumulation to first kernel beat | at most 26 cycles | 14 cycles | S, bench |
 | Lane-cycles per 1,024-pilot symbol | at most 12,400 | 2,458 x 5 = 12,290 | S, goals |
-| Placed instances | about 82,000 (corrected in the Design Plan, section 9.1) | 69,691 cells plus 4,820 taps | S, placement |
+| Placed instances | about 82,000 (corrected in the Design Plan, section 9.1) | 69,956 cells plus 4,820 taps | S, placement |
 | Testbench runs on RTL, synthesized and routed netlists | all pass | 12 of 12, gate-level 24 of 24 | S, bench and gatesim |
-| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | S, coverage |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | S, mutants |
-| Equivalence, RTL to synthesis to routed netlist | proved | proved, 1,482 of 11,798 registers of the RTL match on random cycles | S, equiv and rtl |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | S, coverage |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20); the whole run, made before the loader run's boundary sweep, caught 17 of 20 | C, hold-bench in CI of commit 8d575cc; S, mutants |
+| Equivalence, RTL to synthesis to routed netlist | proved | proved; 1,484 of 11,810 registers of the RTL compared on random cycles | S, equiv and rtl |
 | Hand-off views equal to a rebuild | equal | 5 of 5, and the frozen table | S, rebuilt |
-| Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 295 cells added, 219 removed, 0 resized, 0 moved, 971 nets rerouted | S, frozen |
-| ECO's own targets: cells moved, resized, added, nets rerouted | 0, 0, at most 590, at most 1,942 | 0, 0, 295, 971 | S, goals |
+| Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 736 cells added, 395 removed, 0 resized, 0 moved, 1,781 nets rerouted | S, frozen |
+| ECO's own targets: cells moved, resized, added, nets rerouted | 0, 0, at most 1,472, at most 3,562 | 0, 0, 736, 1,781 | S, goals |
 | Selection hold | as the Interface Specification, section 4.5 | hold run passes on RTL and both netlists, fails on the release 1.0 RTL | S, bench and gatesim |
 | Frozen design (dse), release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 29 passed in the release run, every recorded figure equal to release 1.0's | S, dse |
-| ECO with hold clear against the frozen RTL | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |
+| ECO with hold clear against the frozen RTL with the loader mend | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |
+| Loader: an update in progress until its kern_last is transferred | as the Interface Specification, sections 5.3 and 5.4 | loader run passes on RTL and both netlists; its 15 cases on beats 43 to 47 fail without the mend | S, bench and gatesim |
 
 The second table gives the targets of the 1597.44 MHz grade (dse_1597), whose limits are the standard grade's
-with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Figures marked S come from the whole
-sign-off run of the grade's layout (run whole_1597), and those marked R from the release run of commit 85e7acc,
-whose routed DEF of the grade is equal byte for byte to that of run whole_1597 and of CI (SHA-256 beginning
-aaf9e65d); it gave the same setup and hold slack and power, and its record check passed. Figures marked C come
-from the grade's scan and target checks in that release run.
+with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Its layout with the loader mend (routed
+DEF with SHA-256 beginning 60de3b2f) has not had its whole sign-off run. Figures marked P come from sign-off's
+slack, routing, rebuilt and frozen checks on it (run grade_slack), and those marked C from the grade's own
+checks and proofs in CI of commit 88dc385 on the same layout. The rows marked open were measured on release 1.3's
+grade layout only, and are given with release 1.3's figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +19.8 ps | R, slack |
-| Hold at SS / FF (func) | slack >= 0 | +15.2 / +2.7 ps | S, slack; FF also R |
-| Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.79 ns / +2.7 ps | S, slack |
-| Port budgets, bounds of one period (rst_n to pilot_ready: 626.001 ps less 300) | met | met; rst_n to pilot_ready +137.5 ps | S, slack, exceptions |
-| Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
+| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +11.3 ps | P, slack |
+| Hold at SS / FF (func) | slack >= 0 | +16.5 / +3.5 ps | P, slack |
+| Router DRC violations | 0 | 0 | P, routing |
 | Full scan, 16 chains within 5% | 5% | 737 to 738 flops, all chains shift | C, grade-check-scan |
-| SLVT share of cells | at most 32% | 17.1% | C, grade-check-targets |
-| Clock skew / insertion | 30 ps / half the period | 13.4 ps / 227.8 ps | C, grade-check-targets |
-| Static IR drop per rail | at most 3% | 0.52% (3.61 mV), an estimate | S, ir |
-| Power over the whole workload run at 626.001 ps | | 96.2 mW, an estimate | R, power |
-| Leakage of the standard cells, grade / standard grade | | 0.281 / 0.180 mW; the SRAMs add 1.42 mW to each | R, power (instances summed) |
-| Port register skew | within 30 ps | 5.5 ps | S, clocks |
-| Update latency / lane-cycles per symbol | 26 cycles / 12,400 | 14 / 12,290 | S, bench, goals |
-| Testbench on RTL and on the grade's netlists, at its period | all pass | 12 of 12, gate-level 24 of 24 | S and R, bench, gatesim |
-| Equivalence, RTL to synthesis to the grade's routed netlist | proved | proved | S, equiv and rtl |
-| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | S and R, frozen |
-| Hand-off views equal to a rebuild, abstract equal to views/dse.lef | equal | 5 of 5 | S and R, rebuilt |
-| Whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed | R |
+| SLVT share of cells | at most 32% | 17.4% | C, grade-check-targets |
+| Clock skew / insertion | 30 ps / half the period | 18.3 ps / 232.4 ps | C, grade-check-targets |
+| Equivalence, RTL to synthesis to the grade's routed netlist | proved | proved | C, grade-equiv |
+| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | P, frozen |
+| Hand-off views equal to a rebuild | equal | 5 of 5 | P, rebuilt |
+| Kit DRC, LVS, IR drop, power, port register skew, bench and gate-level runs at its period | as the standard grade | open; release 1.3's grade: clean, 0.52%, 96.2 mW, 5.5 ps, all pass | open |
+| Whole sign-off | SIGNOFF PASS | open | open |
 
 The third table gives the targets of the gated design (dse_lp), whose limits are the standard grade's with the
-power goal added. Figures marked W come from its whole sign-off run (run whole_lp), those marked C from its own
-checks, and those marked B from the run with the release bars on a clean checkout (commit fd39342). All of them judged
-the same gated layout: its routed DEF, SHA-256 beginning 52fa9f31, was built alike in the working checkout and
-by the CI runs of commits 3c7bc53 and ee0f823 on clean checkouts.
+power goal added. Figures marked W come from its whole sign-off run on the mended layout (run whole_lp_mend,
+`--record`, routed DEF with SHA-256 beginning e575b5dd), those marked L from sign-off's bench, coverage, mutant
+and gate-level checks run again after it with the loader run in the gated copy's description (run
+lp_bench_mend), and those marked C from its own checks in CI of commit 8d575cc. The rows marked 1.4 were
+measured on release 1.4's gated layout only.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Power over the whole workload run | at most 50 mW | 45.8 mW, an estimate (88.8 mW delivered) | W, power and goals |
-| Power over the traffic window, from the enabling CONTROL write | recorded | 67.8 mW (108.7 mW delivered) | runs lp_window, hold_window |
-| Core clock at SS, setup (func) | slack >= 0 at 678.168 ps | +27.6 ps | W, slack |
-| Hold at SS / FF (func) | slack >= 0 | +16.3 / +2.3 ps | W, slack |
+| Power over the whole workload run | at most 50 mW | 45.9 mW, an estimate (88.9 mW delivered) | W, power and goals |
+| Power over the traffic window, from the enabling CONTROL write | recorded | 67.8 mW (108.7 mW delivered) | 1.4, runs lp_window, hold_window |
+| Core clock at SS, setup (func) | slack >= 0 at 678.168 ps | +22.1 ps | W, slack |
+| Hold at SS / FF (func) | slack >= 0 | +16.7 / +3.2 ps | W, slack |
 | Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | W, slack |
-| SRAM clock advance and input hold at FF | positive | at least 5.0 ps and 5.5 ps | C, lp-sram-timing |
+| SRAM clock advance and input hold at FF | positive | at least 5.0 ps and 5.5 ps | 1.4, lp-sram-timing |
 | Clock slew at the clock pins, typical | at most 60 ps | 27.5 ps | W, clocks |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | W, routing, drc, lvs |
-| Full scan, 16 chains; SRAM gates' test enables tied low | 5% | 736 to 745 flops, all chains shift; 11 of 11 tied low | C, lp-check-scan |
-| Static IR drop per rail | at most 3% | 0.33% (2.33 mV), an estimate | W, ir |
-| Testbench on RTL and on both netlists | all pass | 12 of 12, gate-level 24 of 24 | W, bench and gatesim |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | W, mutants |
+| Full scan, 16 chains; SRAM gates' test enables tied low | 5% | 736 to 745 flops, all chains shift; 11 of 11 tied low | 1.4, lp-check-scan |
+| Static IR drop per rail | at most 3% | 0.33% (2.34 mV), an estimate | W, ir |
+| Testbench on RTL and on both netlists | all pass | 12 of 12 (the loader run after the enable run), gate-level 24 of 24 | L, bench and gatesim |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | L, mutants |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | L, coverage |
 | Equivalence, gated RTL to synthesis to routed netlist | proved | proved | W, equiv and rtl; C, lp-equiv |
 | Delivered RTL against gated RTL, hold clear and set | equal at every port | lockstep runs pass (91,420 and 102,004 cycles); simulation, not a proof | C, lp-lockstep |
-| Each macro clocked only with its chip enable | no pulse without chip enable | 15,744 pulses for 15,744 chip enables on RTL and final netlist; fails with a gate held open | C, lp-gating, lp-gating-netlist, lp-gating-open |
+| Each macro clocked only with its chip enable | no pulse without chip enable | 15,744 pulses for 15,744 chip enables on the final netlist; fails with a gate held open | C, lp-gating-netlist, lp-gating-open |
 | Frozen against the delivered layout: ports, pins, pin order, outline, placement | no change but the replaced buffers | 0 changes; 22 cells added, 11 removed, 0 resized, 0 moved, 57 nets rerouted | W, frozen |
 | ECO's own targets: cells moved, resized, added, removed, nets rerouted | 0, 0, 44, 22, 114 | 0, 0, 22, 11, 57 | W, goals |
-| Hand-off views equal to a rebuild | equal | 3 own views, and the abstract and functional constraints equal to the delivered design's | W, rebuilt |
+| Hand-off views equal to a rebuild | equal | 4 own views, and the abstract equal to the delivered design's | W, rebuilt |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | W |
-| Whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed, the frozen, goal and record checks included | B |
+
+In run whole_lp_mend the gated copy's design description in the working build was older than the bench patch,
+so its bench, coverage, mutant and gate-level checks ran the bench without the loader run (98.6% of lines, 29 of
+30 and 17 of 20 mutants). The run lp_bench_mend repeats those four checks with the description that
+`make lp-source` writes, which `make ci`, `make signoff` and `make release` always make first.
 
 ## Build and test
 
@@ -196,26 +203,23 @@ The test command, which CI runs through `.ci/run`, is
 It makes the patched copy and the gated copy, synthesizes the frozen, delivered and gated designs, and then runs
 three groups side by side. The first checks the sources: sign-off's lock, design and bench checks of the frozen
 design, and for the ECO's copy the RTL lint, the model's self-test and case check, sign-off's bench, mutants and
-coverage, the four-state reset run, the ring-pair unit bench and the lockstep run of the frozen and the patched
-RTL, then the lockstep run of the delivered and the gated RTL with hold clear and set, and the gating runs of the
+coverage, the four-state reset run, the ring-pair unit bench and the lockstep run of the frozen RTL with the
+loader mend against the patched RTL, then the lockstep run of the delivered and the gated RTL with hold clear and set, and the gating runs of the
 gated RTL (one of them with a gate held open, which must fail). The second builds the layouts: synthesis and
 layout of the frozen design with its checksum, the ECO's steps through routing and fill, the final files, views
 and frozen table, and then the gated design's gates, routing, final files, views and frozen table on the ECO's
-layout. The third builds the 1597.44 MHz grade's layout and views. `make released-check` then compares the
-delivered design's synthesized netlist and routed DEF and the grade's routed DEF with release 1.3's
-([flow/released.sha256](flow/released.sha256)). Last, sign-off's early check, the floorplan, scan shift and target
+layout. The third builds the 1597.44 MHz grade's layout and views. `make layouts-check` then compares the
+delivered design's synthesized netlist and routed DEF and the grade's routed DEF with those that the whole runs of
+release 1.5 judged ([flow/layouts.sha256](flow/layouts.sha256)). Last, sign-off's early check, the floorplan, scan shift and target
 checks run on the ECO's layout and on the grade's, sign-off's rebuilt-view and frozen checks on both, and its
 routing, slack, rebuilt-view and frozen checks on the gated design's layout, beside the gating run of the gated
 final netlist and the equivalence proofs of the four netlists. The routing and slack of the ECO's and the grade's
-layouts are not repeated in CI, because the released-check finds both layouts equal byte for byte to those that
-the release run of release 1.3 signed off; with all three routed checks side by side, CI ran out of memory. Each partial sign-off run takes four cores (`CHECK_JOBS`). On a clean checkout of commit ee0f823, alone on
-the machine with 8 threads per tool, CI passed in 35.9 minutes (2,151 s) with at most 25.0 GB of the 48 GB in use
-(sampled every 5 s): within the 50 minutes allowed for release 1.4, and 5.9 minutes over the aim of 30. On a
-clean checkout of commit 9c210d7, which changes only documents after it, CI passed in 28.5 minutes (1,711 s, at
-most 25.5 GB). Its last
-phase took 18 minutes, set by the gated design's routed checks. The CI of commit 3c7bc53, with the routing and slack
-of all three layouts side by side, failed after 55 minutes when the grade's router check was killed for want of
-memory (43.8 GB sampled).
+layouts are not repeated in CI, because layouts-check finds both layouts equal byte for byte to those that their
+whole runs judged; with all three routed checks side by side, CI ran out of memory (commit 3c7bc53, after 55
+minutes). Each partial sign-off run takes four cores (`CHECK_JOBS`). On clean checkouts of
+commits 88dc385 and 8d575cc, CI passed in 48.0 and 47.9 minutes (2,879 and 2,871 s), each beside whole sign-off
+runs and other checks, with the machine at up to 44.1 and 46.0 GB of 48 GB. Run alone with release 1.4's rules,
+CI took 28.5 to 35.9 minutes and at most 25.5 GB; the mended design's CI was not timed alone.
 
 `make signoff` rebuilds both designs, the grade and the gated design from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off of the four configurations, and then the project's scan and target checks on the
@@ -236,9 +240,8 @@ of the table (integration notes, sections 12 and 13). The committed views are ma
 them from the ECO's routed design under build/eco/flow/views, `make eco-views-update` copies them into views/,
 and every whole run of the ECO's configuration compares the committed copies with a fresh build. The abstract and
 the SDC of both modes are equal byte for byte to those of release 1.0, because the ECO kept the outline, the pins
-and the port registers. The two timing models were renewed in release 1.2 from the ECO build, which equals the
-views that the release 1.1 release run built. The timing models committed for release 1.1 came from an ECO run
-before its escaped-names fix and differed from them by up to 0.03 ps.
+and the port registers. The two timing models were renewed in release 1.5 from the ECO layout with the loader
+mend.
 
 | View | File | Committed |
 |---|---|---|
@@ -252,8 +255,8 @@ before its escaped-names fix and differed from them by up to 0.03 ps.
 | 1597.44 MHz grade: timing models and constraints | views/1597/ (`make grade-views grade-views-update`) | yes |
 | 1597.44 MHz grade: abstract | equal to views/dse.lef, compared by its sign-off | no |
 | 1597.44 MHz grade: GDS, netlist and SPEF | build/grade/layout/6_final.gds, .v, .spef (`make grade-gds grade-layout`) | no |
-| Gated design: timing models and shift constraints | views/lp/ (`make lp-views lp-views-update`) | yes |
-| Gated design: abstract and functional constraints | equal to views/dse.lef and views/dse_func.sdc, compared by its sign-off | no |
+| Gated design: timing models and mode constraints | views/lp/ (`make lp-views lp-views-update`) | yes |
+| Gated design: abstract | equal to views/dse.lef, compared by its sign-off | no |
 | Gated design: GDS, netlist and SPEF | build/lp/flow/6_final.gds, .v, .spef (`make lp-gds lp-final`) | no |
 | Run records | [runs/](runs/index.rst) | yes |
 
@@ -271,7 +274,7 @@ The project needs these tools on the machine:
 | tb/ | self-checking top-level testbench of the frozen design |
 | model/ | bit-exact reference model and case generator of the frozen design |
 | tests/cases/ | generated test cases; tests/four_state/ the four-state reset run; tests/ring_pair/ the unit bench of two ring nodes; tests/gating/ the gating run of the gated design |
-| eco/ | the selection hold as patches on the frozen sources, and the make rules that apply and test them; eco/lp/ the SRAM clock gating patch of the gated design |
+| eco/ | the selection hold and the loader mend as patches on the frozen sources, and the make rules that apply and test them; eco/lp/ the SRAM clock gating patch of the gated design |
 | constraints/ | SDC by mode (func, shift), and func_1597.sdc of the 1597.44 MHz grade |
 | flow/ | layout scripts by stage, settings, pin order; flow/eco/ the ECO's steps; flow/grade/ and flow/grade.mk the grade's; flow/lp/ and flow/lp.mk the gated design's |
 | tools/ | everything that names the team's tools |
@@ -286,11 +289,20 @@ The project needs these tools on the machine:
 Nothing is open against the specification's limits, and no row stands in signoff/pending. The following are
 listed for the record.
 
-- Release 1.4 is not yet signed off by a release run of all four configurations on one clean checkout, which takes
-  about three and a half hours. The gated design's whole run with the release bars passed on a clean
-  checkout of commit fd39342 (SIGNOFF PASS, 31 passed), and the other three configurations rest on the release run
-  of release 1.3, whose layouts CI finds unchanged. Until `make release` passes for all four, release 1.3 (commit
-  85e7acc) stays the hand-off.
+- Release 1.5 is not yet signed off by a release run of all four configurations on one clean checkout, which
+  takes about three and a half hours. The whole runs of the delivered and the gated design passed on the mended
+  layouts, and the grade's whole run was not made: its slack, routing, rebuilt and frozen checks, its own checks
+  and its proofs passed, and its kit DRC, LVS, IR drop, power and gate-level runs were not run on the mended
+  layout. The grade's rows of runs/signoff.csv are still those of release 1.3's layout, so its next whole run
+  needs `--record` before the release run. Until `make release` passes for all four, release 1.3 (commit
+  85e7acc) stays the last release signed off by a release run, and it carries the loader fault.
+- The no-gap rule of the Interface Specification, section 5.4, now holds only for a pair requested at least three
+  edges before the `kern_last` transfer and with no kernel write to its first four rows in between. The old
+  loader had the same limit on the request and broke the rule's other cases.
+- In the four-state simulator the bench's test-mode run stops on an unknown `est_data`, with and without the
+  mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
+- The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression
+  bounds at twice these figures.
 - The speed grade has no SRAM clock gating in this release, so a chip at 1597.44 MHz takes 96.2 mW over the
   whole workload run.
 - The saving of the gated design rests on the macros' timing view, whose clock energy has no chip-enable
@@ -304,7 +316,7 @@ listed for the record.
 - The branch of `make release` that runs the gated design without the bars while a `dse_lp:` row stands was not
   run whole, since no such row stood; make's count of such rows was seen to read 1 and 0 with and without one.
 - The gated design's make rules repeat the shape of the delivered ECO's (flow/lp.mk beside flow/eco.mk, eco/lp.mk
-  beside eco/eco.mk), which were left as they are so that the released builds stay untouched.
+  beside eco/eco.mk), which were left as they are so that the builds of the earlier layouts stay untouched.
 
 - The 1597.44 MHz grade is a new layout, so its GDS is not comparable with the delivered one layer by layer. The
   layer comparison holds for the first attempt only, which is not the grade. The second attempt was judged by
@@ -314,11 +326,12 @@ listed for the record.
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
-- CI took 35.9 and 28.5 minutes on clean checkouts of commits ee0f823 and 9c210d7 with the same rules, once over
-  the aim of 30, within the 50 allowed. Its last
+- CI took 35.9 and 28.5 minutes alone on clean checkouts of commits ee0f823 and 9c210d7 with release 1.4's rules,
+  once over the aim of 30, and 48.0 and 47.9 minutes for the mended design beside whole runs; its time alone was
+  not measured. Its last
   phase, 18 minutes, is set by the gated design's routed checks at four cores. CI no longer repeats the routing and
-  slack of the delivered and grade layouts, which it finds equal byte for byte to release 1.3's; the whole runs
-  judge them.
+  slack of the delivered and grade layouts, which it finds equal byte for byte to those that their whole runs
+  judged.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
   whole, since no such row stood.

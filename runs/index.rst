@@ -66,52 +66,53 @@ run of release 1.3, which adds the 1597.44 MHz grade (dse_1597), in release_1_3.
 has the SHA-256 digest beginning 2b035cfe, equal to release 1.2's. The runs of the loader mend are recorded in
 loader_mend.rst.
 
-=============  ============  ====================================  ==================================  ==========
-Run            Layout        Checks                                Result                              Wall
-=============  ============  ====================================  ==================================  ==========
-signoff_run1   run1          slack, electrical, routing, clocks    slack and electrical fail           34 min
-signoff_run4   run4          placement, macros, grid, antenna,     all pass, antenna not applicable    44 min
-                             drc, lvs, slack, electrical, clocks
-signoff_run6   run6          slack, electrical, clocks             all pass                            24 min
-whole          ci1           every check                           27 pass, mutants open               50 min
-burn1          c1a           every layout and timing check         exceptions fail (section 3 of       33 min
-                                                                   signoff.rst)
-burn2          93667db       timing, structure, crossings          all pass                            17 min
-whole_59fa58d  59fa58d       every check, --record                 SIGNOFF PASS, 29 pass               47 min
-release        172a439       every check, --release                SIGNOFF PASS, 30 pass               54 min
-whole_8513c42  8513c42       every check, --record                 parasitics, power and ir fail       95 min
-verif_para     c5c2db8       parasitics                            pass                                10 min
-whole_c5c2db8  c5c2db8       every check, --record                 SIGNOFF PASS, 30 pass               79 min
-release_1_1    76a725a       every check, --release                SIGNOFF PASS, 31 pass               93 min
-whole_09c31dd  09c31dd       every check of dse and dse_hold,      SIGNOFF PASS, 28 and 30 pass        196 min
-                             --record
-release_1_2    8c5c887       every check of dse and dse_hold,      SIGNOFF PASS, 29 and 31 pass        46 min
-                             --release
-grade_start    start         slack, at 626.001 ps                  slack fails, -24.5 ps               13 min
-grade_swap     swap          routing, slack, rebuilt, frozen,      slack fails, -7.1 ps; goals of      16 min
-                             goals                                 the limits not measured
-grade_size     size          slack                                 slack fails, -1.3 ps                14 min
-whole_1597     layout        every check of dse_1597               30 pass, record has no row          45 min
-record_1597    layout        bench, size, placement, routing,      9 pass, 17 figures recorded         47 min
-                             power, slack, constrained,
-                             exceptions, goals, --record
-release_1_3    85e7acc       every check of dse, dse_hold and      SIGNOFF PASS, 29, 31 and 31 pass    148 min
-                             dse_1597, --release
-lp_routed      lp_gate       routing, slack, rebuilt, frozen       all pass                            19 min
-lp_power       lp_gate       power, ir                             both pass, 45.8 mW                  29 min
-hold_window    2b035cfe      power from 32,441.961 ns              pass, 108.7 mW                      24 min
-lp_window      lp_gate       power from 32,441.961 ns              pass, 67.8 mW                       25 min
-whole_lp       lp_gate       every check of dse_lp, --record       SIGNOFF PASS, 30 pass               53 min
-bars_lp        fd39342       every check of dse_lp, --release,     SIGNOFF PASS, 31 pass               49 min
-                             with its build
-eco_slack      eco_loader_1  slack                                 slack fails, -80.5 ps               16 min
-whole_hold     eco_loader    every check of dse_hold, --record     SIGNOFF PASS, 30 pass               78 min
-lp_slack       lp_loader     slack                                 pass, +22.1 ps                      22 min
-whole_lp_mend  lp_loader     every check of dse_lp, --record       SIGNOFF PASS, 30 pass               93 min
-lp_bench_mend  lp_loader     lock, design, bench, coverage,        all pass, 18 of 20 control          21 min
-                             mutants, gatesim
-grade_slack    grade_loader  slack, routing, rebuilt, frozen       all pass, +11.3 ps                  32 min
-=============  ============  ====================================  ==================================  ==========
+===============  ============  ====================================  ==================================  ==========
+Run              Layout        Checks                                Result                              Wall
+===============  ============  ====================================  ==================================  ==========
+signoff_run1     run1          slack, electrical, routing, clocks    slack and electrical fail           34 min
+signoff_run4     run4          placement, macros, grid, antenna,     all pass, antenna not applicable    44 min
+                               drc, lvs, slack, electrical, clocks
+signoff_run6     run6          slack, electrical, clocks             all pass                            24 min
+whole            ci1           every check                           27 pass, mutants open               50 min
+burn1            c1a           every layout and timing check         exceptions fail (section 3 of       33 min
+                                                                     signoff.rst)
+burn2            93667db       timing, structure, crossings          all pass                            17 min
+whole_59fa58d    59fa58d       every check, --record                 SIGNOFF PASS, 29 pass               47 min
+release          172a439       every check, --release                SIGNOFF PASS, 30 pass               54 min
+whole_8513c42    8513c42       every check, --record                 parasitics, power and ir fail       95 min
+verif_para       c5c2db8       parasitics                            pass                                10 min
+whole_c5c2db8    c5c2db8       every check, --record                 SIGNOFF PASS, 30 pass               79 min
+release_1_1      76a725a       every check, --release                SIGNOFF PASS, 31 pass               93 min
+whole_09c31dd    09c31dd       every check of dse and dse_hold,      SIGNOFF PASS, 28 and 30 pass        196 min
+                               --record
+release_1_2      8c5c887       every check of dse and dse_hold,      SIGNOFF PASS, 29 and 31 pass        46 min
+                               --release
+grade_start      start         slack, at 626.001 ps                  slack fails, -24.5 ps               13 min
+grade_swap       swap          routing, slack, rebuilt, frozen,      slack fails, -7.1 ps; goals of      16 min
+                               goals                                 the limits not measured
+grade_size       size          slack                                 slack fails, -1.3 ps                14 min
+whole_1597       layout        every check of dse_1597               30 pass, record has no row          45 min
+record_1597      layout        bench, size, placement, routing,      9 pass, 17 figures recorded         47 min
+                               power, slack, constrained,
+                               exceptions, goals, --record
+release_1_3      85e7acc       every check of dse, dse_hold and      SIGNOFF PASS, 29, 31 and 31 pass    148 min
+                               dse_1597, --release
+lp_routed        lp_gate       routing, slack, rebuilt, frozen       all pass                            19 min
+lp_power         lp_gate       power, ir                             both pass, 45.8 mW                  29 min
+hold_window      2b035cfe      power from 32,441.961 ns              pass, 108.7 mW                      24 min
+lp_window        lp_gate       power from 32,441.961 ns              pass, 67.8 mW                       25 min
+whole_lp         lp_gate       every check of dse_lp, --record       SIGNOFF PASS, 30 pass               53 min
+bars_lp          fd39342       every check of dse_lp, --release,     SIGNOFF PASS, 31 pass               49 min
+                               with its build
+eco_slack        eco_loader_1  slack                                 slack fails, -80.5 ps               16 min
+whole_hold       eco_loader    every check of dse_hold, --record     SIGNOFF PASS, 30 pass               78 min
+lp_slack         lp_loader     slack                                 pass, +22.1 ps                      22 min
+whole_lp_mend    lp_loader     every check of dse_lp, --record       SIGNOFF PASS, 30 pass               93 min
+lp_bench_mend    lp_loader     lock, design, bench, coverage,        all pass, 18 of 20 control          21 min
+                               mutants, gatesim
+grade_slack      grade_loader  slack, routing, rebuilt, frozen       all pass, +11.3 ps                  32 min
+whole_1597_mend  grade_loader  every check of dse_1597, --record     SIGNOFF PASS, 30 pass               63 min
+===============  ============  ====================================  ==================================  ==========
 
 3. Other Records
 ================

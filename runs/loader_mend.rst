@@ -149,7 +149,12 @@ Cells added, removed; nets rerouted          295, 219; 971         736, 395; 1,7
 
 The grade's layout had sign-off's slack, routing, rebuilt and frozen checks (grade_slack), which passed with
 setup +11.3 ps at SS and hold +3.5 ps at FF against +19.8 and +2.7 ps in release 1.3, and its scan, floorplan
-and target checks and equivalence proofs passed in CI. Its whole run was not made.
+and target checks and equivalence proofs passed in CI. Its whole run (whole_1597_mend, ``--record``, on the working
+tree of commit e724a44, named whole_1597 in commit 1f73cbf after its build folder) then passed with 30 checks in
+63 minutes: setup +11.3 ps at SS and hold +3.5 ps at FF at 626.001 ps, 95.3 mW over the whole workload run
+(96.2 mW in release 1.3), 0.50% IR drop, 5.5 ps port register skew, gate-level 24 of 24, 99.7% of lines and
+99.4% of branches, and 30 of 30 and 18 of 20 mutants. It wrote the grade's rows of runs/signoff.csv, which were
+release 1.3's until then.
 
 The gated design's whole run (whole_lp_mend, ``--record``, on the working tree of commit 88dc385) passed with 30
 checks, power 45.9 mW over the whole workload run against the goal of 50 mW, setup +22.1 ps, hold +3.2 ps at FF

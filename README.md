@@ -28,10 +28,11 @@ The frozen design `dse`, release 1.0, keeps the fault as the base of the ECOs (D
 [runs/loader_mend.rst](runs/loader_mend.rst)).
 
 The delivered design passed its whole sign-off on the mended layout (run whole_hold: SIGNOFF PASS, 30 passed,
-setup +22.1 ps, hold +3.9 ps), and so did the gated design (run whole_lp_mend: SIGNOFF PASS, 30 passed, 45.9 mW over the whole workload run). The grade's
-layout passed sign-off's slack, routing, rebuilt and frozen checks and its own checks, and its whole run was not
-made. CI passes on clean checkouts. **The release run of the four configurations is open, so release 1.3 (commit
-85e7acc) stays the last release signed off by a release run, and it carries the loader fault.** No row stands in
+setup +22.1 ps, hold +3.9 ps), and so did the gated design (run whole_lp_mend: SIGNOFF PASS, 30 passed, 45.9 mW
+over the whole workload run) and the grade (run whole_1597_mend: SIGNOFF PASS, 30 passed, setup +11.3 ps, hold
++3.5 ps at 626.001 ps). CI passes on clean checkouts. **The release run of the four configurations has not
+passed yet, so release 1.3 (commit 85e7acc) stays the last release signed off by a release run, and it carries
+the loader fault.** No row stands in
 signoff/pending, and the lock check passes. The table compares the three layouts before and after the mend.
 
 | Figure | Before the mend (release 1.3 and 1.4 runs) | Mended layouts | Source |
@@ -139,25 +140,28 @@ model, so they are estimates.
 | Loader: an update in progress until its kern_last is transferred | as the Interface Specification, sections 5.3 and 5.4 | loader run passes on RTL and both netlists; its 15 cases on beats 43 to 47 fail without the mend | S, bench and gatesim |
 
 The second table gives the targets of the 1597.44 MHz grade (dse_1597), whose limits are the standard grade's
-with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Its layout with the loader mend (routed
-DEF with SHA-256 beginning 60de3b2f) has not had its whole sign-off run. Figures marked P come from sign-off's
-slack, routing, rebuilt and frozen checks on it (run grade_slack), and those marked C from the grade's own
-checks and proofs in CI of commit 88dc385 on the same layout. The rows marked open were measured on release 1.3's
-grade layout only, and are given with release 1.3's figures.
+with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Figures marked S come from the whole
+sign-off run of its layout with the loader mend (run whole_1597_mend, `--record`, on the working tree of commit
+e724a44, routed DEF with SHA-256 beginning 60de3b2f), and those marked C from the grade's own checks and proofs
+in CI of commit 88dc385 on the same layout.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +11.3 ps | P, slack |
-| Hold at SS / FF (func) | slack >= 0 | +16.5 / +3.5 ps | P, slack |
-| Router DRC violations | 0 | 0 | P, routing |
+| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +11.3 ps | S, slack |
+| Hold at SS / FF (func) | slack >= 0 | +16.5 / +3.5 ps | S, slack |
+| Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
 | Full scan, 16 chains within 5% | 5% | 737 to 738 flops, all chains shift | C, grade-check-scan |
 | SLVT share of cells | at most 32% | 17.4% | C, grade-check-targets |
 | Clock skew / insertion | 30 ps / half the period | 18.3 ps / 232.4 ps | C, grade-check-targets |
 | Equivalence, RTL to synthesis to the grade's routed netlist | proved | proved | C, grade-equiv |
-| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | P, frozen |
-| Hand-off views equal to a rebuild | equal | 5 of 5 | P, rebuilt |
-| Kit DRC, LVS, IR drop, power, port register skew, bench and gate-level runs at its period | as the standard grade | open; release 1.3's grade: clean, 0.52%, 96.2 mW, 5.5 ps, all pass | open |
-| Whole sign-off | SIGNOFF PASS | open | open |
+| Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | S, frozen |
+| Hand-off views equal to a rebuild | equal | 5 of 5 | S, rebuilt |
+| Static IR drop per rail | at most 3% | 0.50% (3.48 mV), an estimate | S, ir |
+| Power over the whole workload run | | 95.3 mW, an estimate | S, power |
+| Port register skew | within 30 ps | 5.5 ps | S, clocks |
+| Testbench runs on RTL and both netlists at its period | all pass | 12 of 12, gate-level 24 of 24 | S, bench and gatesim |
+| Mutants caught, all / control; RTL coverage, lines / branches | 85% / 70%; 90% / 90% | 30 of 30, 18 of 20; 99.7% / 99.4% | S, mutants and coverage |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | S |
 
 The third table gives the targets of the gated design (dse_lp), whose limits are the standard grade's with the
 power goal added. Figures marked W come from its whole sign-off run on the mended layout (run whole_lp_mend,
@@ -173,7 +177,7 @@ measured on release 1.4's gated layout only.
 | Core clock at SS, setup (func) | slack >= 0 at 678.168 ps | +22.1 ps | W, slack |
 | Hold at SS / FF (func) | slack >= 0 | +16.7 / +3.2 ps | W, slack |
 | Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | W, slack |
-| SRAM clock advance and input hold at FF | positive | at least 5.0 ps and 5.5 ps | 1.4, lp-sram-timing |
+| SRAM clock advance and input hold at FF | positive | at least 5.0 ps and 6.3 ps | lp-sram-timing on the mended layout (routed DEF e575b5dd), commit 1f73cbf |
 | Clock slew at the clock pins, typical | at most 60 ps | 27.5 ps | W, clocks |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | W, routing, drc, lvs |
 | Full scan, 16 chains; SRAM gates' test enables tied low | 5% | 736 to 745 flops, all chains shift; 11 of 11 tied low | 1.4, lp-check-scan |
@@ -290,11 +294,8 @@ Nothing is open against the specification's limits, and no row stands in signoff
 listed for the record.
 
 - Release 1.5 is not yet signed off by a release run of all four configurations on one clean checkout, which
-  takes about three and a half hours. The whole runs of the delivered and the gated design passed on the mended
-  layouts, and the grade's whole run was not made: its slack, routing, rebuilt and frozen checks, its own checks
-  and its proofs passed, and its kit DRC, LVS, IR drop, power and gate-level runs were not run on the mended
-  layout. The grade's rows of runs/signoff.csv are still those of release 1.3's layout, so its next whole run
-  needs `--record` before the release run. Until `make release` passes for all four, release 1.3 (commit
+  takes about four hours. The whole runs of the delivered design, the grade and the gated design passed on the
+  mended layouts, each apart and with `--record`. Until `make release` passes for all four, release 1.3 (commit
   85e7acc) stays the last release signed off by a release run, and it carries the loader fault.
 - The no-gap rule of the Interface Specification, section 5.4, now holds only for a pair requested at least three
   edges before the `kern_last` transfer and with no kernel write to its first four rows in between. The old
@@ -303,14 +304,15 @@ listed for the record.
   mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
 - The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression
   bounds at twice these figures.
-- The speed grade has no SRAM clock gating in this release, so a chip at 1597.44 MHz takes 96.2 mW over the
+- The speed grade has no SRAM clock gating in this release, so a chip at 1597.44 MHz takes 95.3 mW over the
   whole workload run.
 - The saving of the gated design rests on the macros' timing view, whose clock energy has no chip-enable
   condition. A compiled memory whose clock energy depends on its chip enable would save less.
 - The gates delay the SRAM clocks by 6 to 16 ps at FF, more than the 6.5 ps that the plan expected. The smallest
-  SRAM clock advance at FF is 5.0 ps and the worst hold of the gated design +2.3 ps (kernel SRAM 1's write data from
-  the ring crossing), both positive. The SRAM clock slew is 62 to 64 ps at SS; sign-off judges clock slew at the
-  typical corner (at most 60 ps), where the block's worst is 27.5 ps.
+  SRAM clock advance at FF is 5.0 ps and the smallest SRAM input hold 6.3 ps on the mended gated layout
+  (`make lp-sram-timing SRAM_TIMING_DIR=build/lp/flow`, routed DEF e575b5dd), and its worst hold is +3.2 ps,
+  all positive; release 1.4's gated layout gave 5.0, 5.5 and +2.3 ps. The SRAM clock slew is 62 to 64 ps at
+  SS; sign-off judges clock slew at the typical corner (at most 60 ps), where the block's worst is 27.5 ps.
 - The gating run has no delays, so a glitch on a gated clock is left to timing. A mutant that held a gate's
   enable high would show at no port, only in power and in the gating run; sign-off's draw placed none there.
 - The branch of `make release` that runs the gated design without the bars while a `dse_lp:` row stands was not
@@ -321,7 +323,7 @@ listed for the record.
 - The 1597.44 MHz grade is a new layout, so its GDS is not comparable with the delivered one layer by layer. The
   layer comparison holds for the first attempt only, which is not the grade. The second attempt was judged by
   slack alone, and its frozen table of moved cells was not generated.
-- The grade's hold at FF is +2.7 ps, against +3.9 ps in the standard grade, and a flat timing of a chip with the
+- The grade's hold at FF is +3.5 ps, against +3.9 ps in the standard grade, and a flat timing of a chip with the
   grade should keep the block's margin in mind (integration notes, section 8.2).
 - The plan's review found the `kern_ready` input paths sound at 626 ps. They failed at the start by 11.6 ps and
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
@@ -335,8 +337,9 @@ listed for the record.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's
   set. The branch of `make release` that runs the grade without the bars while a grade row stands was not run
   whole, since no such row stood.
-- The grade's standard cells leak 0.281 mW, 56% more than the standard grade's 0.180 mW, read from sign-off's
-  power figures per instance without the SRAMs' 1.42 mW. Release 1.3's records first gave 1.70 and 1.60 mW for
+- On the mended layouts the grade's standard cells leak 0.266 mW, 45% more than the standard grade's 0.183 mW,
+  summed from the instance table of the power check of runs whole_1597_mend and whole_hold without the SRAMs'
+  1.42 mW (0.281 and 0.180 mW on release 1.3's layouts). Release 1.3's records first gave 1.70 and 1.60 mW for
   the standard cells, sums that included the SRAMs. The first attempt's leakage was not taken.
 
 - The frozen design is held by the lock check, its routed DEF checksum and its equivalence proofs. A tool update

@@ -64,7 +64,7 @@ the release run of release 1.0 in release.rst, that of release 1.1 in release_1_
 run of release 1.3, which adds the 1597.44 MHz grade (dse_1597), in release_1_3.rst. The runs of the gated design
 (dse_lp) are recorded in sram_clock_gating.rst, and hold_window ran on the delivered layout, whose routed DEF
 has the SHA-256 digest beginning 2b035cfe, equal to release 1.2's. The runs of the loader mend are recorded in
-loader_mend.rst.
+loader_mend.rst, and the release run of release 1.5 in release_1_5.rst.
 
 ===============  ============  ====================================  ==================================  ==========
 Run              Layout        Checks                                Result                              Wall
@@ -112,6 +112,8 @@ lp_bench_mend    lp_loader     lock, design, bench, coverage,        all pass, 1
                                mutants, gatesim
 grade_slack      grade_loader  slack, routing, rebuilt, frozen       all pass, +11.3 ps                  32 min
 whole_1597_mend  grade_loader  every check of dse_1597, --record     SIGNOFF PASS, 30 pass               63 min
+release_1_5      1f73cbf       every check of dse, dse_hold,         SIGNOFF PASS, 29/31/31/31 pass      218 min
+                               dse_1597 and dse_lp, --release
 ===============  ============  ====================================  ==================================  ==========
 
 3. Other Records
@@ -144,4 +146,6 @@ loader_mend.rst         release 1.5: the loader mend, its tests, ECO        eco_
                                                                             eco_slack, whole_hold, lp_slack,
                                                                             whole_lp_mend, lp_bench_mend,
                                                                             ci_88dc385, ci_8d575cc
+release_1_5.rst         release 1.5: release run of the four                release_1_5
+                        configurations
 ======================  ==================================================  ============================

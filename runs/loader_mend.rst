@@ -173,5 +173,6 @@ alone. Their layouts-check found the delivered netlist and DEF and the grade's D
 6. Not Done
 ===========
 
-The release run of the four configurations together on a clean checkout was not made. The ECO scripts of
+The release run of the four configurations together on a clean checkout of commit 1f73cbf passed after this
+record was first written (Release Run of dse 1.5, Commit 1f73cbf). The ECO scripts of
 releases 1.1 to 1.4 were widened, not replaced, so no script of an earlier layout was left unused.

@@ -27,13 +27,13 @@ and carried by every configuration that uses the delivered loader: `dse_hold`, t
 The frozen design `dse`, release 1.0, keeps the fault as the base of the ECOs (Design Plan, section 14;
 [runs/loader_mend.rst](runs/loader_mend.rst)).
 
-The delivered design passed its whole sign-off on the mended layout (run whole_hold: SIGNOFF PASS, 30 passed,
-setup +22.1 ps, hold +3.9 ps), and so did the gated design (run whole_lp_mend: SIGNOFF PASS, 30 passed, 45.9 mW
-over the whole workload run) and the grade (run whole_1597_mend: SIGNOFF PASS, 30 passed, setup +11.3 ps, hold
-+3.5 ps at 626.001 ps). CI passes on clean checkouts. **The release run of the four configurations has not
-passed yet, so release 1.3 (commit 85e7acc) stays the last release signed off by a release run, and it carries
-the loader fault.** No row stands in
-signoff/pending, and the lock check passes. The table compares the three layouts before and after the mend.
+**Release 1.5 is commit 1f73cbf**, signed off by its release run on a clean checkout (`make release`): SIGNOFF
+PASS for dse (29 passed), dse_hold (31 passed), dse_1597 (31 passed) and dse_lp (31 passed), the goals,
+frozen and record checks included, and the scan and target checks passed on the four layouts, in 218 minutes
+([runs/release_1_5.rst](runs/release_1_5.rst)). Before it, each mended configuration passed its whole sign-off
+apart with `--record` (runs whole_hold, whole_1597_mend and whole_lp_mend), whose figures the release run's
+record checks found within 2%. The commits after 1f73cbf add its records. CI passes on clean checkouts. No row
+stands in signoff/pending, and the lock check passes. The table compares the three layouts before and after the mend.
 
 | Figure | Before the mend (release 1.3 and 1.4 runs) | Mended layouts | Source |
 |---|---|---|---|
@@ -129,7 +129,7 @@ model, so they are estimates.
 | Placed instances | about 82,000 (corrected in the Design Plan, section 9.1) | 69,956 cells plus 4,820 taps | S, placement |
 | Testbench runs on RTL, synthesized and routed netlists | all pass | 12 of 12, gate-level 24 of 24 | S, bench and gatesim |
 | RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | S, coverage |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20); the whole run, made before the loader run's boundary sweep, caught 17 of 20 | C, hold-bench in CI of commit 8d575cc; S, mutants |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) in the release run of commit 1f73cbf and in CI of commit 8d575cc; the whole run, made before the loader run's boundary sweep, caught 17 of 20 | release run and C, mutants; S, mutants |
 | Equivalence, RTL to synthesis to routed netlist | proved | proved; 1,484 of 11,810 registers of the RTL compared on random cycles | S, equiv and rtl |
 | Hand-off views equal to a rebuild | equal | 5 of 5, and the frozen table | S, rebuilt |
 | Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 736 cells added, 395 removed, 0 resized, 0 moved, 1,781 nets rerouted | S, frozen |
@@ -293,10 +293,6 @@ The project needs these tools on the machine:
 Nothing is open against the specification's limits, and no row stands in signoff/pending. The following are
 listed for the record.
 
-- Release 1.5 is not yet signed off by a release run of all four configurations on one clean checkout, which
-  takes about four hours. The whole runs of the delivered design, the grade and the gated design passed on the
-  mended layouts, each apart and with `--record`. Until `make release` passes for all four, release 1.3 (commit
-  85e7acc) stays the last release signed off by a release run, and it carries the loader fault.
 - The no-gap rule of the Interface Specification, section 5.4, now holds only for a pair requested at least three
   edges before the `kern_last` transfer and with no kernel write to its first four rows in between. The old
   loader had the same limit on the request and broke the rule's other cases.

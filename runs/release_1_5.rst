@@ -122,5 +122,6 @@ IR drop rest on the SRAMs' typical-only models, the rtl check rests part of its 
 and the DRC deck ran on a sample of the die's windows. No [[fault]] is listed, and the antenna check does not
 apply to the kit. The branches of ``make release`` that run the grade or the gated design without the bars while
 one of their rows stands in a pending list did not run, since no row stood. CI was not run on commit 1f73cbf
-itself; it passed on clean checkouts of commits 88dc385 and 8d575cc, whose sources and layouts are those of
-1f73cbf, and on e724a44 when it landed.
+itself. It passed on a clean checkout of commit a258f41, which adds this record's first text and the README's
+status to 1f73cbf, in 39.9 minutes alone on the machine at up to 24.7 GB, and before that on clean checkouts of
+commits 88dc385 and 8d575cc, whose sources and layouts are those of 1f73cbf.

@@ -223,7 +223,8 @@ whole runs judged; with all three routed checks side by side, CI ran out of memo
 minutes). Each partial sign-off run takes four cores (`CHECK_JOBS`). On clean checkouts of
 commits 88dc385 and 8d575cc, CI passed in 48.0 and 47.9 minutes (2,879 and 2,871 s), each beside whole sign-off
 runs and other checks, with the machine at up to 44.1 and 46.0 GB of 48 GB. Run alone with release 1.4's rules,
-CI took 28.5 to 35.9 minutes and at most 25.5 GB; the mended design's CI was not timed alone.
+CI took 28.5 to 35.9 minutes and at most 25.5 GB. Alone on the machine, CI of the mended design passed on a
+clean checkout of commit a258f41 in 39.9 minutes (2,391 s) at up to 24.7 GB.
 
 `make signoff` rebuilds both designs, the grade and the gated design from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off of the four configurations, and then the project's scan and target checks on the
@@ -325,9 +326,9 @@ listed for the record.
   decided the grade's third attempt. The layout tool's default timing read the grade's start 20 ps worse than
   sign-off's, and the grade's steps time gate inputs one at a time through a hook in tools/.
 - CI took 35.9 and 28.5 minutes alone on clean checkouts of commits ee0f823 and 9c210d7 with release 1.4's rules,
-  once over the aim of 30, and 48.0 and 47.9 minutes for the mended design beside whole runs; its time alone was
-  not measured. Its last
-  phase, 18 minutes, is set by the gated design's routed checks at four cores. CI no longer repeats the routing and
+  once over the aim of 30. For the mended design it took 39.9 minutes alone on a clean checkout of commit
+  a258f41, over the aim, and 48.0 and 47.9 minutes beside whole runs. Its last phase, 18 minutes in release 1.4's
+  CI, is set by the gated design's routed checks at four cores. CI no longer repeats the routing and
   slack of the delivered and grade layouts, which it finds equal byte for byte to those that their whole runs
   judged.
 - The grade's timing models carry the same library names as the standard grade's, so a chip loads one grade's

@@ -31,7 +31,8 @@ Release 1.2 keeps release 1.0 in the checkout as the frozen design and applies t
 patches (Design Plan, section 11). The review of that arrangement gave four cases, K1 to K4 (section 6).
 Release 1.3 adds a 1597.44 MHz grade of the delivered design (Design Plan, section 12). The review of its plan
 gave five cases, L1 to L5 (section 7). Release 1.4 gates each SRAM's clock by its chip enable (Design Plan,
-section 13). The review of its plan gave three cases, M1 to M3 (section 8).
+section 13). The review of its plan gave three cases, M1 to M3 (section 8). Releases 1.5 and 1.6 mend the loader
+(Design Plan, section 14), with cases N1 to N5 (section 9) and P1 to P3 (section 10).
 
 2. Findings
 ===========
@@ -565,10 +566,9 @@ N3    Legalization takes the new loader         medium    place.tcl repairs setu
       +21.5 ps after repair to -50 ps.
 
 N4    A pair requested in the last three        low       The Interface Specification,          the loader run's
-      cycles before the ``kern_last``                     section 5.4, states the two           timing checks where
-      transfer, or one whose read-ahead rows              conditions of the no-gap rule.        the rule applies
-      are rewritten, cannot follow without a
-      gap, which the rule did not say.
+      cycles before the ``kern_last``                     section 5.4, states the condition     timing checks where
+      transfer cannot follow without a gap,               of the no-gap rule.                   the rule applies
+      which the rule did not say.
 
 N5    The gated design's port budgets name      low       The gated design's functional         sign-off's rebuilt
       the register nearest its own mean                   constraints are a view of its own,    check of dse_lp
@@ -592,7 +592,42 @@ after 21 beats. In the four-state simulator the test-mode run of the bench stops
 delivered copy with and without the mend. It passes in the two-state simulator that sign-off uses, and it was
 not looked into further.
 
-10. Checked and found sound
+10. Review of release 1.6
+=========================
+
+The wait of a kernel write for the pending update (Design Plan, section 14.2) was read with the loader of
+release 1.5, the loader run and the ECO scripts. The cases below are fixed.
+
+====  ========================================  ========  ====================================  ======================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ======================
+P1    A kernel write to a row read ahead        high      The write waits for the update's      the loader run's
+      flushed the pending pair's beats up to              start while no beat is held, and      back-to-back part,
+      three edges before the ``kern_last``                that update may stream the old row    which fails on the
+      transfer, and the re-read left a gap of             (Interface Specification, section     loader of release 1.5
+      up to four cycles. At PILOT_COUNT = 20              6.5).
+      the gaps added up and broke the
+      26-cycle bound with ``kern_ready`` high.
+
+P2    A write that waits for the start while    medium    ``beat_held`` ends the wait, and      the loader run's
+      the filter holds ``kern_ready`` low                 the write is then performed with      kernel-write cases
+      would keep the ring node busy, and                  the flush and re-read of release      with the stall on
+      refuse every packet, for as long as the             1.5.                                  beats 43 to 47
+      stall lasts.
+
+P3    The bench took every row as new once      medium    The bench keeps the row's old         the back-to-back part
+      its write was sent, so a row that                   contents beside the new ones until    on the mended RTL,
+      waits for the start would fail it.                  the update that may stream either     which passes
+                                                          has ended.
+====  ========================================  ========  ====================================  ======================
+
+A probe of the RTL, made only while the part was written, confirmed that all 40 writes of the back-to-back part
+reached the loader at the edge aimed at. A first version of the aim missed by one edge where a ring_clk edge and
+a ``clk`` edge fell at the same time in the four-state simulator, so the aim now skips ring_clk edges within 5% of
+a period of a ``clk`` edge. On the loader of release 1.5 the back-to-back part failed with 302 errors, the first
+at the 22nd update, with latency 18 and a gap of four cycles.
+
+11. Checked and found sound
 ===========================
 
 The first check recomputed the following and found them sound: the stage budget at SS, clock-gate enables

@@ -341,12 +341,12 @@ update ends, the pending pair, if any, starts. No update starts while the block 
 ----------
 
 With the loader idle, ``kern_valid`` of beat 0 is first high in the cycle after edge 14, three cycles after the
-``est_valid`` cycle of the estimate that requested it. A pending update starts without an idle cycle: while
-``kern_ready`` is high, its beat 0 is on the bus in the cycle after the previous update's ``kern_last`` was
-transferred, if its pair was requested at least three edges before that transfer and no kernel write to the first
-four rows of its time kernel was performed after the request. The update latency of an estimate is 11 plus the
-number of cycles from its ``est_valid`` to the first cycle with ``kern_valid`` high for its update, and is 14 with
-the loader idle. Its bound is given in the Integration Notes, section 9.
+``est_valid`` cycle of the estimate that requested it. A pending update starts without an idle cycle: its beat 0
+is on the bus in the cycle after the previous update's ``kern_last`` was transferred, if its pair was requested at
+least three edges before that transfer and ``kern_ready`` was high at every edge from the request to that
+transfer. Kernel writes do not change this (section 6.5). The update latency of an estimate is 11 plus the number
+of cycles from its ``est_valid`` to the first cycle with ``kern_valid`` high for its update, and is 14 with the
+loader idle. Its bound is given in the Integration Notes, section 9.
 
 6. Configuration ring
 =====================
@@ -427,9 +427,16 @@ same node has been performed or dropped. The time a write takes is not specified
 refused packet.
 
 A register write is performed in the core some cycles after its last flit. A kernel write is performed in the
-first cycle in which the loader does not read the addressed SRAM. Whether an update in progress streams the old or
+first cycle in which the loader does not read the addressed SRAM, apart from the wait below. Whether an update in progress streams the old or
 the new contents of that row is free, and an update that is not yet in progress streams the new contents. Every
 kernel write sets the force flag (section 5.3).
+
+The loader reads the first rows of a pending update before the previous update's ``kern_last`` is transferred
+(section 5.4). A kernel write to one of rows 16t to 16t + 3 of SRAM 0, where t is the time kernel of the pending
+pair, can therefore wait until that pair's update has started, and is performed in the update, so that the
+update may stream the old or the new contents of the row. A beat that the filter holds on the bus (``kern_valid``
+high and ``kern_ready`` low at an edge) ends such a wait, and the write is then performed before the update
+starts, which streams the new contents.
 
 7. Registers
 ============
@@ -579,7 +586,9 @@ No.   Requests                                      Outcome
 2     ring kernel write and a loader read of the    The write waits for a cycle without a loader read of that
       same kernel SRAM                              SRAM. Whether an update in progress streams the old or the new
                                                     row is free, and an update not yet in progress streams the
-                                                    new row. The write sets the force flag.
+                                                    new row, except where a write to the first four time rows of
+                                                    the pending pair waits for its start (section 6.5). The write
+                                                    sets the force flag.
 
 3     new selection while an update runs            Section 5.3: the selection becomes pending, replaces the
                                                     pending pair, or cancels it, with the overrun flag where a

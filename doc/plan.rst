@@ -1161,8 +1161,8 @@ the goal and frozen checks included, and the scan and target checks pass on the 
 whole run with the release bars passed on a clean checkout of commit fd39342 (run record of the gated design);
 the release run of all four together has not been made.
 
-14. Release 1.5: loader mend
-============================
+14. Releases 1.5 and 1.6: loader mend
+======================================
 
 14.1 Function
 -------------
@@ -1173,6 +1173,11 @@ the clear of enable and kernel writes act on that state. The frozen design, rele
 base of the ECOs, and its loader ends an update at the edge that issues the last SRAM read, up to five beats
 before ``kern_last`` is transferred. The mend goes into every configuration that carries the delivered loader:
 ``dse_hold``, ``dse_1597`` and ``dse_lp``.
+
+Release 1.5 flushed the read-ahead rows when a kernel write reached one of them, which delayed the pending update
+by up to four cycles. At PILOT_COUNT = 20 each update fills the time between estimates, so the delays added up
+past the 26-cycle bound. Release 1.6 lets such a write wait for the update's start while ``kern_ready`` is high,
+so the bound holds with kernel writes at any time (Interface Specification, section 6.5).
 
 14.2 Implementation
 -------------------
@@ -1189,25 +1194,35 @@ carries a read-ahead mark through the address, macro and read stages, and the FI
 its tail. The marks are cleared in the cycle after the transfer, when those beats belong to the update in
 progress.
 
-The read-ahead beats are flushed in three cases. An estimate with another pair replaces or cancels the pending
-pair, and a clear of enable drops it. In both cases the flush acts in the cycle of the request. The marked beats
-leave the address, macro and read stages, the FIFO tail moves back by the marked count, the credits return, and
-a marked beat is not loaded into the output register. A replacing pair is read from its beat 0 in the same
-cycle. In the third case a kernel write waits for a row that was read ahead. The loader then issues no read for
-one cycle, so that the write is performed, flushes the marked beats and reads the pending pair again from beat 0
-in the next cycle. A row written before an update starts therefore reaches the filter with its new contents.
+The read-ahead beats are flushed when an estimate with another pair replaces or cancels the pending pair, and
+when a clear of enable drops it. The flush acts in the cycle of the request. The marked beats leave the address,
+macro and read stages, the FIFO tail moves back by the marked count, the credits return, and a marked beat is
+not loaded into the output register. A replacing pair is read from its beat 0 in the same cycle.
+
+A kernel write to a row that was read ahead (``write_hit``) is held back from the SRAM until the pending update
+has started, when the marks are cleared and the write then takes the first cycle without a read of SRAM 0.
+The update streams the old row, which the Interface Specification, section 6.5, allows. A flush there would
+restart the reads three edges before the transfer, too late for beat 0. The wait is safe only while the start is
+near, so it ends when the filter holds a beat. ``beat_held`` registers ``kern_valid`` and not ``kern_ready``, and
+with it set a write hit makes the loader issue no read for one cycle, so that the write is performed, flush the
+marked beats and read the pending pair again from beat 0 in the next cycle. A row written while the filter
+stalls therefore reaches the pending update with its new contents. With ``kern_ready`` high the write waits at
+most four cycles for the start and then at most 16 reads of SRAM 0, so the 32 cycles of section 3.5 still bound
+the wait of a kernel write.
 
 The idle latency stays 14 cycles, because an estimate with the loader idle starts its reads in the same cycle
 as before. A pair that is pending when the last read of the update in progress is issued starts without a gap,
-as in release 1.2. A pair requested less than three edges before the transfer, and one whose read-ahead rows are
-rewritten, leave a gap, as the Interface Specification, section 5.4, states.
+as in release 1.2. A pair requested less than three edges before the transfer leaves a gap, and so can one
+whose read-ahead rows are rewritten while the filter holds a beat. The Interface Specification, section 5.4,
+states the rule for a request three edges ahead and ``kern_ready`` high up to the transfer.
 
 Timing set the form of three parts. While a pair is read ahead it is the pending pair, so the flush of the request
 rules reduces to an estimate with another pair or a clear of enable, and needs only a compare beside the request
 rules. The FIFO pointers are prepared for a held and for an advancing output register, and ``kern_ready`` selects
 between them last, as it does in release 1.0. The pair read is taken from ``pending_pair`` or ``current_pair``,
-with no register of its own. The mend adds twelve flops: ``last_taken``, ``read_active``, ``read_ahead``, the
-read-ahead marks of the three stages, and the 3-bit counts of read-ahead beats issued and held in the FIFO.
+with no register of its own. The mend adds thirteen flops: ``last_taken``, ``beat_held``, ``read_active``,
+``read_ahead``, the read-ahead marks of the three stages, and the 3-bit counts of read-ahead beats issued and held
+in the FIFO. ``beat_held`` takes ``kern_ready`` into a flop's data input only, beside ``popped``.
 
 14.3 Patches and tests
 ----------------------
@@ -1230,9 +1245,19 @@ then takes A's ``kern_last`` at edges 12, 11, 10 and 9 of the next estimate S, o
 with B pending and S equal to A, eight cases that check the boundary of section 14.2 and measure the edge that
 each one hit. The run checks the updates sent, every beat against the kernel rows as they stood when its update
 first showed ``kern_valid``, beat 0 three cycles after ``est_valid`` with the loader idle, the next update's beat
-0 in the cycle after ``kern_last`` where the rule of section 5.4 applies, and the overrun flag. Sign-off admits twelve bench runs, so
-the loader run follows the enable run after a core reset of its own. On the delivered copy without the mend, the
-15 cases on beats 43 to 47 fail and the three on beat 42 pass.
+0 in the cycle after ``kern_last`` where the rule of section 5.4 applies, and the overrun flag.
+
+The run ends with back-to-back updates at PILOT_COUNT = 20, where a symbol and an update both take 48 cycles.
+Symbols select A and B in turn, ``kern_ready`` stays high, and 40 kernel writes go to rows 16t to 16t + 3 of the
+pair about to start, each aimed to reach the loader at one of the edges from eight before a ``kern_last``
+transfer to one after it, so that every row meets every edge. The aim uses the crossing's timing from the
+header flit to the registered request, which a probe of the RTL confirmed for all 40 writes. The run checks
+latency 14 and no gap for every update, and every beat against the rows as they stood when its update started,
+where a row written for the pair about to start may arrive old in that update and must be new in the next one.
+Sign-off admits twelve bench runs, so the loader run follows the enable run after a core reset of its own. On the
+loader of release 1.5 the 15 stall cases on beats 43 to 47 pass and the back-to-back part fails, first at the
+22nd update, whose latency is 18. Without the mend at all, the 15 stall cases fail and the three on beat 42
+pass.
 
 The frozen design keeps the fault, so the lockstep run of section 11.6 compares the patched RTL with the frozen
 RTL with the loader mend applied (build/eco/lockstep_mended), and compares the selection hold alone. Against the
@@ -1247,7 +1272,7 @@ Release 1.0 clocks 45 of them (``sram_address``, ``current_pair``, ``pending_pai
 ``pin_first`` and ``pin_last``) through eleven inferred clock gates, whose enables change with the mend. These
 registers are marked ``gate``. ``cones.py`` then also traces the enable cone of the new netlist's gate in front
 of each, and ``insert.tcl`` connects the start gate's enable to that cone and sweeps the old enable cone. It stops
-if a start gate also clocks a register that is not marked or that has another new enable. The twelve new flops
+if a start gate also clocks a register that is not marked or that has another new enable. The thirteen new flops
 join the free clock beside loader registers.
 
 Legalization moves new cells to free sites, which in the loader's dense area can lie far from where the repair

@@ -102,7 +102,7 @@
      end
    end
  
-@@ -106,15 +140,30 @@
+@@ -106,15 +140,32 @@
    // --------------------------------------------------------------------------
  
    // An update reads the 16 time beats from store 0, then the 32 frequency
@@ -110,8 +110,7 @@
 +  // beats from store 1 or 2. Once the update in progress has issued its last
 +  // read, the pending pair is read ahead so that its beat 0 follows kern_last
 +  // with no gap. Those early beats are flushed when the pending pair changes
-+  // or is dropped, or when a kernel write reaches a row that they were read
-+  // from, and the pair is then read again from beat 0.
++  // or is dropped, and the pair is then read again from beat 0.
 +  logic                 read_active;
 +  logic                 read_ahead;
 +  logic [7:0]           read_pair;
@@ -119,6 +118,7 @@
    logic [4:0]           beat_index;
    logic [2:0]           outstanding;
    logic                 popped;
++  logic                 beat_held;
 +  logic [2:0]           ahead_issued;
  
 -  logic                 read_active;
@@ -128,6 +128,8 @@
 +  logic                 fresh;
 +  logic                 ahead_dropped;
 +  logic                 write_hit;
++  logic                 write_refresh;
++  logic                 write_deferred;
 +  logic                 flush;
    logic                 credit;
    logic                 issue;
@@ -135,7 +137,7 @@
    logic [7:0]           beat_pair;
    logic                 beat_time_phase;
    logic [4:0]           beat_index_now;
-@@ -122,20 +171,42 @@
+@@ -122,20 +173,48 @@
    logic [SRAMS-1:0]     beat_sram;
    logic                 beat_first;
    logic                 beat_last;
@@ -154,23 +156,29 @@
 +  // While a pair is read ahead it is the pending pair, so an estimate with
 +  // any other pair replaces or cancels it, and so does a clear of enable.
 +  // This short form keeps the request rules off the flush path. A flush by
-+  // the request rules restarts the read-ahead in the same cycle. A
-+  // kernel write to a row read ahead holds the reads for a cycle, so that the
-+  // write is performed, and restarts them in the next one. kern_last of the
-+  // update in progress keeps one of the five credits, so at most four time
-+  // rows of store 0 are read ahead, rows 16t to 16t + 3.
++  // the request rules restarts the read-ahead in the same cycle. kern_last of
++  // the update in progress keeps one of the five credits, so at most four
++  // time rows of store 0 are read ahead, rows 16t to 16t + 3.
 +  assign ahead_dropped = ahead_now && read_active && (!cfg_enable || (estimate && selected_pair != read_pair));
-+  assign write_hit     = ahead_now && read_active && kernel_write_request && !kernel_write_done
-+                         && kernel_write_sram == 2'd0 && kernel_write_row[7:4] == read_pair[3:0]
-+                         && kernel_write_row[3:0] < 4'(ahead_issued);
-+  assign flush         = ahead_dropped || write_hit;
++
++  // A kernel write to a row read ahead waits until the pending update has
++  // started, because a flush there would cost the gap-free start. Once the
++  // filter holds a beat, the start can be far off, so the reads then pause
++  // for a cycle, the write is performed, and the pair is read again from
++  // beat 0 in the next cycle.
++  assign write_hit      = ahead_now && read_active && kernel_write_request && !kernel_write_done
++                          && kernel_write_sram == 2'd0 && kernel_write_row[7:4] == read_pair[3:0]
++                          && kernel_write_row[3:0] < 4'(ahead_issued);
++  assign write_refresh  = write_hit && beat_held;
++  assign write_deferred = write_hit && !beat_held;
++  assign flush          = ahead_dropped || write_refresh;
  
    // Credits count every beat issued and not yet taken at the port. The take
    // is seen one cycle late, through popped, so kern_ready stays off this path.
 -  assign read_active     = busy || start;
    assign credit          = (outstanding - 3'(popped)) < 3'(BEATS_STORED);
 -  assign issue           = read_active && credit;
-+  assign issue           = ((read_active && !ahead_dropped) || fresh) && credit && !write_hit;
++  assign issue           = ((read_active && !ahead_dropped) || fresh) && credit && !write_refresh;
 +  assign issue_ahead     = fresh ? !start : ahead_now;
  
 -  assign beat_pair       = start ? selected_pair : current_pair;
@@ -185,7 +193,7 @@
  
    always_comb begin
      if (beat_time_phase) begin
-@@ -149,26 +220,25 @@
+@@ -149,26 +228,25 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -213,8 +221,8 @@
 -        busy          <= next_pending_valid;
 -        time_phase    <= 1'b1;
 -        beat_index    <= 5'd0;
-+      if (write_hit || (!fresh && flush)) begin
-+        read_active <= write_hit && next_pending_valid;
++      if (write_refresh || (!fresh && flush)) begin
++        read_active <= write_refresh && next_pending_valid;
 +        read_ahead  <= 1'b1;
 +        time_phase  <= 1'b1;
 +        beat_index  <= 5'd0;
@@ -229,7 +237,7 @@
          if (beat_time_phase && beat_index_now == 5'd15) begin
            time_phase <= 1'b0;
            beat_index <= 5'd0;
-@@ -176,21 +246,20 @@
+@@ -176,21 +254,20 @@
            time_phase <= beat_time_phase;
            beat_index <= beat_index_now + 5'd1;
          end
@@ -263,7 +271,28 @@
      end
    end
  
-@@ -260,30 +329,43 @@
+@@ -198,8 +275,9 @@
+   // Kernel stores
+   // --------------------------------------------------------------------------
+ 
+-  // A ring write takes a store in a cycle in which no read is issued to it.
+-  // Store 3 does not exist, and writes to it complete without effect.
++  // A ring write takes a store in a cycle in which no read is issued to it
++  // and no read-ahead beat waits for the row. Store 3 does not exist, and
++  // writes to it complete without effect.
+   logic [SRAMS-1:0]            read_to;
+   logic [SRAMS-1:0]            write_target;
+   logic [SRAMS-1:0]            write_to;
+@@ -216,7 +294,7 @@
+   end
+ 
+   assign read_to  = issue ? beat_sram : '0;
+-  assign write_go = kernel_write_request && !kernel_write_done && !(|(read_to & write_target));
++  assign write_go = kernel_write_request && !kernel_write_done && !(|(read_to & write_target)) && !write_deferred;
+   assign write_to = write_go ? write_target : '0;
+ 
+   always_ff @(posedge clk) begin
+@@ -260,30 +338,43 @@
    // --------------------------------------------------------------------------
  
    // A beat spends one cycle on the macro pins, one in the macro and one in
@@ -314,7 +343,7 @@
      end
    end
  
-@@ -321,51 +403,70 @@
+@@ -321,51 +412,72 @@
    // Output FIFO and slice
    // --------------------------------------------------------------------------
  
@@ -367,6 +396,7 @@
        fifo_count  <= '0;
 +      fifo_ahead  <= '0;
        popped      <= 1'b0;
++      beat_held   <= 1'b0;
 +      last_taken  <= 1'b0;
        outstanding <= '0;
      end else begin
@@ -375,6 +405,7 @@
 -      fifo_count  <= fifo_count + 3'(push) - 3'(pull);
        popped      <= kern_valid && kern_ready;
 -      outstanding <= outstanding + 3'(issue) - 3'(popped);
++      beat_held   <= kern_valid && !kern_ready;
 +      last_taken  <= kern_valid && kern_ready && kern_last;
 +      fifo_head   <= fifo_head + 2'(advance && !fifo_none);
 +      fifo_tail   <= advance ? kept_tail + 2'(read_live && !fifo_none) : kept_tail + 2'(read_live);

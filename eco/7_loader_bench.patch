@@ -65,9 +65,40 @@
      finish_run();
    end
  
+--- a/tb/dse_tb_kernel.svh
++++ b/tb/dse_tb_kernel.svh
+@@ -145,11 +145,17 @@
+ logic [127:0] kernel_image   [0:2][0:255];
+ bit           kernel_written [0:2][0:255];
+ 
++// Contents before a write that an update may still stream
++logic [127:0] kernel_prior    [0:2][0:255];
++bit           kernel_prior_ok [0:2][0:255];
++
+ initial
+   for (int sram = 0; sram < 3; sram++)
+     for (int row = 0; row < 256; row++) begin
+-      kernel_image[sram][row]   = '0;
+-      kernel_written[sram][row] = 1'b0;
++      kernel_image[sram][row]    = '0;
++      kernel_written[sram][row]  = 1'b0;
++      kernel_prior[sram][row]    = '0;
++      kernel_prior_ok[sram][row] = 1'b0;
+     end
+ 
+ // Coefficient c of a row carries its SRAM, row and position
+@@ -258,7 +264,7 @@
+ 
+   if (!kernel_written[sram][row])
+     fail($sformatf("beat %0d streams SRAM %0d row %0d, which was never written", update_beat, sram, row));
+-  else if (word !== kernel_image[sram][row])
++  else if (word !== kernel_image[sram][row] && !(kernel_prior_ok[sram][row] && word === kernel_prior[sram][row]))
+     fail($sformatf("beat %0d is %h, SRAM %0d row %0d holds %h", update_beat, word, sram, row, kernel_image[sram][row]));
+ 
+   kern_beats++;
 --- a/tb/dse_tb_loader.svh
 +++ b/tb/dse_tb_loader.svh
-@@ -0,0 +1,606 @@
+@@ -0,0 +1,844 @@
 +// =============================================================================
 +// dse_tb_loader.svh
 +// Selections and writes at the end of a kernel update
@@ -131,9 +162,9 @@
 +  return pair_name(scoreboard_pair(entry));
 +endfunction
 +
-+function automatic int loader_zeros(int level);
++function automatic int loader_zeros(int level, int pilots = LOADER_PILOTS);
 +  logic [42:0] power;
-+  power = 43'(LOADER_PILOTS) * 43'(level * level);
++  power = 43'(pilots) * 43'(level * level);
 +  for (int index = 42; index >= 0; index--)
 +    if (power[index])
 +      return 42 - index;
@@ -141,9 +172,9 @@
 +endfunction
 +
 +// Frequency lag magnitude of a flat symbol
-+function automatic logic [35:0] loader_magnitude(int level, int lag);
++function automatic logic [35:0] loader_magnitude(int level, int lag, int pilots = LOADER_PILOTS);
 +  logic signed [17:0] part;
-+  part = own_part(43'(LOADER_PILOTS - lag) * 43'(level * level), loader_zeros(level) - 1);
++  part = own_part(43'(pilots - lag) * 43'(level * level), loader_zeros(level, pilots) - 1);
 +  return 36'(part * part);
 +endfunction
 +
@@ -239,7 +270,7 @@
 +    sram = 1 + loader_pair[7:4] / 8;
 +    row  = 32 * (loader_pair[7:4] % 8) + loader_beat - TIME_BEATS;
 +  end
-+  if (loader_known && word !== loader_image[sram][row])
++  if (loader_known && word !== loader_image[sram][row] && !(kernel_prior_ok[sram][row] && word === kernel_prior[sram][row]))
 +    fail($sformatf("%s: beat %0d is %h, SRAM %0d row %0d held %h when the update started", loader_label,
 +                   loader_beat, word, sram, row, loader_image[sram][row]));
 +
@@ -614,6 +645,233 @@
 +endtask
 +
 +// -----------------------------------------------------------------------------
++// Kernel writes between back-to-back updates
++// -----------------------------------------------------------------------------
++
++// At 20 pilots a symbol takes 48 cycles, as long as an update, so with
++// kern_ready high the bus carries a beat in every cycle. Symbols alternate
++// between A and B, and each pair is requested three edges before the
++// kern_last transfer that starts it. The two levels put P either side of
++// 2^22, so B's lags are scaled down by one bit more than A's, and lag 8
++// alone separates delay bins 0 and 1.
++localparam int STREAM_PILOTS  = 20;
++localparam int STREAM_CYCLES  = 12 * STREAM_PILOTS / LANES;
++localparam int STREAM_LEVEL_A = 440;
++localparam int STREAM_LEVEL_B = 460;
++
++// Writes reach the loader 8 edges before to 1 edge after a transfer
++localparam int STREAM_AIM_FIRST = 8;
++localparam int STREAM_AIM_LAST  = -1;
++localparam int STREAM_AIMS      = STREAM_AIM_FIRST - STREAM_AIM_LAST + 1;
++localparam int STREAM_SEARCH    = 4000;
++
++// A kernel write's request is registered in the core at the fourth clk edge
++// after the first clk edge that follows the ring_clk edge ten cycles after
++// its header. This is the crossing's own timing, used only to aim the writes.
++localparam int STREAM_RING_CYCLES = 10;
++localparam int STREAM_CORE_EDGES  = 4;
++
++bit          stream_run        = 1'b0;
++realtime     stream_edge_time  = 0.0;
++longint      stream_edge_cycle = 0;
++realtime     stream_base_time  = 0.0;
++longint      stream_base_cycle = 0;
++int          stream_writes     = 0;
++
++always @(posedge clk) begin
++  stream_edge_time  = $realtime;
++  stream_edge_cycle = cycle;
++end
++
++function automatic int stream_level(bit second);
++  return second ? STREAM_LEVEL_B : STREAM_LEVEL_A;
++endfunction
++
++// Lag 8 threshold just above B's magnitude, and 0 for the other lags
++function automatic logic [35:0] stream_threshold(int lag);
++  return lag == 8 ? loader_magnitude(STREAM_LEVEL_B, 8, STREAM_PILOTS) + 36'd1 : 36'd0;
++endfunction
++
++function automatic int stream_delay(int level);
++  int delay;
++  delay = 0;
++  for (int lag = 1; lag <= 8; lag++)
++    if (loader_magnitude(level, lag, STREAM_PILOTS) < stream_threshold(lag))
++      delay++;
++  return delay;
++endfunction
++
++// Edge, counted as cycle counts it, at which a kernel write whose header is
++// sampled at the next ring_clk edge reaches the loader. A request that
++// leaves the ring side within 5% of a period of a clk edge gives -1, because
++// the simulator may then order the two edges either way.
++function automatic longint stream_arrival(realtime ring_period);
++  realtime period;
++  realtime edges;
++  period = (stream_edge_time - stream_base_time) / real'(stream_edge_cycle - stream_base_cycle);
++  edges  = ($realtime + real'(1 + STREAM_RING_CYCLES) * ring_period - stream_edge_time) / period;
++  if (edges - $floor(edges) < 0.05 || edges - $floor(edges) > 0.95)
++    return -1;
++  return stream_edge_cycle + longint'($floor(edges)) + 1 + STREAM_CORE_EDGES;
++endfunction
++
++// New contents of a time row. Coefficient 0 keeps the row's own mark.
++function automatic logic [127:0] stream_new_row(int row, int serial);
++  logic [127:0] word;
++  word = kernel_image[0][row];
++  word[127:32] = word[127:32] ^ {3{8'(serial), 24'h3c_a5_69}};
++  return word;
++endfunction
++
++task automatic stream_symbols();
++  bit second;
++  second = 1'b0;
++  while (stream_run) begin
++    expect_estimate(EXPECT_WORD, 32'h2000_7f80, {17'h0, second ? LOADER_B : LOADER_A, 7'h0});
++    for (int beat = 0; beat < STREAM_PILOTS / 2; beat++)
++      pilot_beat(beat == 0, {2{16'h0000, 16'(stream_level(second))}});
++    second = !second;
++  end
++  pilot_pause();
++endtask
++
++// One write for each row r of the first four time rows and each aim k, sent
++// when the loader will see it k edges before a transfer that starts pair P,
++// to row 16t + r of P's time kernel t. The row may reach P's update old or
++// new, and must be new in every later update.
++task automatic stream_writes_aimed();
++  bit         aimed [0:3][STREAM_AIM_LAST:STREAM_AIM_FIRST];
++  int         left;
++  int         next_row;
++  int         row;
++  int         aim;
++  int         chosen;
++  int         sram_row;
++  longint     arrival;
++  longint     last_end;
++  longint     transfer;
++  logic [7:0] pair;
++  logic [7:0] tag;
++  logic [127:0] data;
++  int         status;
++  realtime    ring_before;
++  realtime    ring_period;
++
++  foreach (aimed[r, k])
++    aimed[r][k] = 1'b0;
++  left     = 4 * STREAM_AIMS;
++  next_row = 0;
++  ring_acquire();
++  @(posedge ring_clk);
++  ring_before = $realtime;
++  @(posedge ring_clk);
++  ring_period = $realtime - ring_before;
++  for (int search = 0; left > 0 && search < STREAM_SEARCH; search++) begin
++    @(posedge ring_clk);
++    arrival  = stream_arrival(ring_period);
++    if (arrival < 0)
++      continue;
++    last_end = loader_ends[$];
++    transfer = last_end + STREAM_CYCLES * ((arrival + STREAM_AIM_LAST - last_end + STREAM_CYCLES - 1) / STREAM_CYCLES);
++    aim      = int'(transfer - arrival);
++    if (aim > STREAM_AIM_FIRST)
++      continue;
++    chosen = -1;
++    for (int step = 0; step < 4 && chosen < 0; step++)
++      if (!aimed[(next_row + step) % 4][aim])
++        chosen = (next_row + step) % 4;
++    if (chosen < 0)
++      continue;
++
++    // Pairs alternate, and the update that ended at last_end is not P
++    pair = ((transfer - last_end) / STREAM_CYCLES) % 2 == 0 ? (loader_pairs[$] == LOADER_A ? LOADER_B : LOADER_A)
++                                                           : loader_pairs[$];
++    sram_row = 16 * pair[3:0] + chosen;
++    data     = stream_new_row(sram_row, stream_writes);
++    kernel_prior[0][sram_row]    = kernel_image[0][sram_row];
++    kernel_prior_ok[0][sram_row] = 1'b1;
++    kernel_image[0][sram_row]    = data;
++    force_request                = 1'b1;
++    forced_since_update          = 1'b1;
++    tag = new_tag();
++    script_kernel(tag, 2'b00, 4'd0, 2'd0, 8'(sram_row), data);
++    ring_play();
++    ring_result(tag, status);
++    if (status != STATUS_ACCEPTED)
++      fail($sformatf("%s: kernel write to SRAM 0 row %0d %s", loader_label, sram_row, status_name(status)));
++    ring_writes++;
++    stream_writes++;
++    aimed[chosen][aim] = 1'b1;
++    left--;
++    next_row = (chosen + 1) % 4;
++    note($sformatf("%s: SRAM 0 row %0d of %s aimed at %0d edges before kern_last at cycle %0d", loader_label,
++                   sram_row, loader_pair_name(pair), aim, transfer));
++
++    // The write has settled once P's update has ended
++    ring_wait(WRITE_SETTLE);
++    while (cycle <= transfer + UPDATE_BEATS + 2)
++      ring_wait(1);
++    kernel_prior_ok[0][sram_row] = 1'b0;
++  end
++  ring_release();
++  if (left > 0)
++    fail($sformatf("%s: %0d of %0d aims not reached", loader_label, left, 4 * STREAM_AIMS));
++endtask
++
++task automatic loader_stream();
++  int   updates;
++  int   estimates;
++  logic [7:0] due [$];
++
++  loader_label = "back-to-back updates with kernel writes";
++  stream_base_time  = stream_edge_time;
++  stream_base_cycle = stream_edge_cycle;
++  if (stream_delay(STREAM_LEVEL_A) != 0 || stream_delay(STREAM_LEVEL_B) != 1)
++    fail($sformatf("%s: levels fall in delay bins %0d and %0d", loader_label, stream_delay(STREAM_LEVEL_A),
++                   stream_delay(STREAM_LEVEL_B)));
++  register_write(PILOT_COUNT, STREAM_PILOTS);
++  for (int lag = 1; lag <= 8; lag++) begin
++    register_write(THRESHOLD_BASE + 16'(2 * (lag + 3)), stream_threshold(lag)[31:0]);
++    register_write(THRESHOLD_BASE + 16'(2 * (lag + 3) + 1), 32'(stream_threshold(lag)[35:32]));
++  end
++  for (int doppler = 0; doppler < 5; doppler++) begin
++    register_write(TABLE_BASE + 16'(9 * doppler), 32'(LOADER_A));
++    register_write(TABLE_BASE + 16'(9 * doppler + 1), 32'(LOADER_B));
++  end
++  loader_open_case();
++  loader_watch      = 1'b1;
++  stream_run        = 1'b1;
++  fork
++    stream_symbols();
++    begin
++      for (int waited = 0; loader_ends.size() < 4 && waited < DRAIN_TIMEOUT; waited++)
++        @(posedge clk);
++      stream_writes_aimed();
++      stream_run = 1'b0;
++    end
++  join
++  estimates_drain();
++  for (int waited = 0; (update_open || cycle - last_kern_valid < LOADER_QUIET) && waited < DRAIN_TIMEOUT; waited++)
++    @(posedge clk);
++  loader_watch = 1'b0;
++
++  // Every update from its estimate at latency 14, and no gap between them
++  estimates = loader_words.size();
++  for (int index = 0; index < estimates; index++)
++    due.push_back(loader_words[index][14:7]);
++  if (loader_check_sent(due))
++    for (int index = 0; index < due.size(); index++) begin
++      if (loader_starts[index] != loader_word_cycles[index] + 3)
++        fail($sformatf("%s: update %0d of %s has latency %0d, 14 due", loader_label, index,
++                       loader_pair_name(due[index]), 11 + loader_starts[index] - loader_word_cycles[index]));
++      if (index > 0 && loader_starts[index] != loader_ends[index - 1] + 1)
++        fail($sformatf("%s: beat 0 of update %0d on the bus %0d cycles after kern_last of the one before, 1 due",
++                       loader_label, index, loader_starts[index] - loader_ends[index - 1]));
++    end
++  note($sformatf("%s: %0d updates, %0d kernel writes", loader_label, due.size(), stream_writes));
++endtask
++
++// -----------------------------------------------------------------------------
 +// Run
 +// -----------------------------------------------------------------------------
 +
@@ -666,8 +924,19 @@
 +      note($sformatf("%s: %0d errors", loader_label, errors - errors_before));
 +    end
 +
++  // Kernel writes to rows read ahead, with kern_ready high throughout
++  errors_before = errors;
++  loader_stream();
++  note($sformatf("%s: %0d errors", loader_label, errors - errors_before));
++
 +  // No flag left after the last case
 +  loader_label = "closing estimate";
++  register_write(PILOT_COUNT, LOADER_PILOTS);
++  loader_thresholds();
++  for (int lag = 1; lag <= 8; lag++) begin
++    register_write(THRESHOLD_BASE + 16'(2 * (lag + 3)), loader_threshold[lag][31:0]);
++    register_write(THRESHOLD_BASE + 16'(2 * (lag + 3) + 1), 32'(loader_threshold[lag][35:32]));
++  end
 +  loader_open_case();
 +  expect_estimate(EXPECT_WORD, OWN_MASK, loader_word(0, 0, 1'b0));
 +  loader_symbol(0);

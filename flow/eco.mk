@@ -18,8 +18,10 @@ ECO_ROUTE_ODB   := $(ECO_DIR)/4_route.odb
 ECO_FILL_ODB    := $(ECO_DIR)/5_fill.odb
 ECO_SCRIPTS     := flow/eco/common.tcl flow/eco/settings.tcl $(FLOW_SETTINGS)
 
-# Reset synchronizers keep their borders, so a cone ends at their outputs.
-ECO_STOPS       := u_core_reset.* u_ring_reset.*
+# A cone ends at the outputs of the reset synchronizers, their bypass
+# multiplexers. Synthesis may buffer those outputs inside the synchronizer
+# under names of its own run, so the buffers belong to the cone.
+ECO_STOPS       := u_core_reset.u_bypass u_ring_reset.u_bypass
 
 export ECO_DIR
 
@@ -32,7 +34,7 @@ eco-place:  $(ECO_PLACE_ODB)
 eco-route:  $(ECO_ROUTE_ODB)
 eco-fill:   $(ECO_FILL_ODB)
 
-$(ECO_CONES): flow/eco/cones.py $(ECO_REGISTERS) $(ECO_NETLIST)
+$(ECO_CONES): flow/eco/cones.py $(ECO_REGISTERS) $(ECO_NETLIST) flow/eco.mk
 	@mkdir -p $(@D)
 	python3 flow/eco/cones.py $(ECO_NETLIST) $(ECO_REGISTERS) $@ $(addprefix --stop ,$(ECO_STOPS))
 

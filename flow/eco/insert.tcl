@@ -87,7 +87,9 @@ proc start_inst {name} {
 
 # A cone input comes from a register, a macro, a reset synchronizer or a port
 # of the start. Where buffers repeat that net, each new load later takes the
-# nearest copy.
+# nearest copy. A new register drives its cone inputs once it is added below,
+# and any other source that the start lacks would leave a net undriven.
+set register_names [lmap register $registers {lindex $register 0}]
 set start_nets [dict create]
 dict for {net source} $boundary {
     lassign $source kind where
@@ -101,6 +103,9 @@ dict for {net source} $boundary {
     }
     lassign [split $where /] name pin
     if {[$block findInst $name] eq "NULL"} {
+        if {[lsearch -exact $register_names $name] < 0} {
+            error "cone input $where is neither in the start database nor a new register"
+        }
         continue
     }
     set start_net [[[start_inst $name] findITerm $pin] getNet]

@@ -14,6 +14,7 @@ u_loader.pending_valid*
 u_loader.pending_pair[*     gate
 u_loader.set_overrun*
 u_loader.last_taken*
+u_loader.beat_held*
 u_loader.read_active*
 u_loader.read_ahead*
 u_loader.time_phase*

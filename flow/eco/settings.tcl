@@ -25,6 +25,7 @@ set eco_anchors {
     u_loader.fifo_ahead[1]$_DFF_P_        u_loader.fifo_count[1]$_DFF_P_
     u_loader.fifo_ahead[2]$_DFF_P_        u_loader.fifo_count[2]$_DFF_P_
     u_loader.last_taken$_SDFF_PP0_        u_loader.kern_last$_DFF_P_
+    u_loader.beat_held$_DFF_P_            u_loader.popped$_SDFF_PP0_
     u_loader.macro_ahead$_DFF_P_          u_loader.macro_valid$_DFF_P_
     u_loader.pin_ahead$_DFF_P_            u_loader.pin_valid$_DFF_P_
     u_loader.read_ahead_beat$_DFF_P_      u_loader.read_valid$_DFF_P_

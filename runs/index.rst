@@ -38,6 +38,9 @@ eco_loader_1  2026-12-23  5       GDS         -80.5   -934.3    +2.5   0        
 eco_loader    2026-12-23  5       GDS         +22.1   0         +3.9   0         0    11,110     loader_mend.rst
 lp_loader     2026-12-23  5       GDS         +22.1   0         +3.2   0         0    11,111     loader_mend.rst
 grade_loader  2026-12-23  5       GDS         +11.3   0         +3.5   0         0    n/a        loader_mend.rst
+eco_writes    2026-12-24  5       GDS         +27.7   0         +3.9   0         0    n/a        loader_writes.rst
+grade_writes  2026-12-24  5       GDS         +16.0   0         +4.0   0         0    n/a        loader_writes.rst
+lp_writes     2026-12-24  5       GDS         +27.7   0         +2.6   0         0    n/a        loader_writes.rst
 ============  ==========  ======  ==========  ======  ========  =====  ========  ===  =========  ======================
 
 Placed runs are timed with ideal clocks on a fresh global route, and their hold is not a sign-off figure.
@@ -49,7 +52,8 @@ second attempt's hold and area were not taken. Run lp_gate is the SRAM clock gat
 (build/lp/flow), timed by sign-off. Runs eco_loader_1 and eco_loader are the first and the last attempt of the
 delivered design's ECO with the loader mend, and lp_loader and grade_loader the gated design and the grade on
 that netlist, all timed by sign-off (run eco_loader_1 at 1 ps resolution of its report, TNS as its sum of
-misses). The other routed runs
+misses). Runs eco_writes, grade_writes and lp_writes are the three layouts of release 1.6, timed by sign-off.
+The other routed runs
 are timed on the flow's own extraction after the ECO, and their hold is the worst of func and shift
 at SS and FF. Router DRC counts start with detailed routing. Area is standard-cell area without macros, taps
 and fill, taken from the synthesized netlist for placed runs and from the final database for routed runs.
@@ -64,7 +68,8 @@ the release run of release 1.0 in release.rst, that of release 1.1 in release_1_
 run of release 1.3, which adds the 1597.44 MHz grade (dse_1597), in release_1_3.rst. The runs of the gated design
 (dse_lp) are recorded in sram_clock_gating.rst, and hold_window ran on the delivered layout, whose routed DEF
 has the SHA-256 digest beginning 2b035cfe, equal to release 1.2's. The runs of the loader mend are recorded in
-loader_mend.rst, and the release run of release 1.5 in release_1_5.rst.
+loader_mend.rst, the release run of release 1.5 in release_1_5.rst, and the runs of release 1.6 in
+loader_writes.rst.
 
 ===============  ============  ====================================  ==================================  ==========
 Run              Layout        Checks                                Result                              Wall
@@ -114,6 +119,11 @@ grade_slack      grade_loader  slack, routing, rebuilt, frozen       all pass, +
 whole_1597_mend  grade_loader  every check of dse_1597, --record     SIGNOFF PASS, 30 pass               63 min
 release_1_5      1f73cbf       every check of dse, dse_hold,         SIGNOFF PASS, 29/31/31/31 pass      218 min
                                dse_1597 and dse_lp, --release
+bench_writes     eco_writes    lock, design, bench, coverage,        all pass, 18 of 20 control          14 min
+                               mutants
+writes_hold      eco_writes    routing, slack, rebuilt, frozen       all pass, +27.7 ps                  18 min
+writes_grade     grade_writes  routing, slack, rebuilt, frozen       all pass, +16.0 ps                  18 min
+writes_lp        lp_writes     routing, slack, rebuilt, frozen       all pass, +27.7 ps                  20 min
 ===============  ============  ====================================  ==================================  ==========
 
 3. Other Records
@@ -148,4 +158,8 @@ loader_mend.rst         release 1.5: the loader mend, its tests, ECO        eco_
                                                                             ci_88dc385, ci_8d575cc
 release_1_5.rst         release 1.5: release run of the four                release_1_5
                         configurations
+loader_writes.rst       release 1.6: kernel writes wait for the pending     eco_writes, grade_writes,
+                        update, tests, ECO, layouts                         lp_writes, bench_writes,
+                                                                            writes_hold, writes_grade,
+                                                                            writes_lp
 ======================  ==================================================  ============================

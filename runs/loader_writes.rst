@@ -1,0 +1,115 @@
+=============================================
+Loader Writes: Kernel Writes Wait for a Start
+=============================================
+
+1. Fault
+========
+
+The loader of release 1.5 read the first four time rows of a pending pair ahead of the ``kern_last`` transfer of
+the update in progress. A kernel write to one of those rows paused the reads for a cycle so that the write was
+performed, flushed the read-ahead beats and read the pair again from beat 0. A beat takes three edges from its read
+to the bus, so a write performed in the last four edges before the transfer moved the pending update's beat 0 up
+to four cycles past the cycle after the transfer. At PILOT_COUNT = 20 a symbol and an update both take 48 cycles,
+the bus carries a beat in every cycle, and each delay stayed with every later update. After a few such writes the
+update latency passed the 26-cycle bound of the Integration Notes, section 9, with ``kern_ready`` high throughout.
+
+The mend holds such a write back from the SRAM until the pending update has started, while the filter takes every
+beat (Design Plan, section 14.2). The update then streams the row's old contents, which the Interface
+Specification, section 6.5, now allows. A beat that the filter holds on the bus ends the wait, and the write is
+then performed with the flush and re-read of release 1.5, because the start may be far off. The frozen design
+keeps its own loader.
+
+2. Tests
+========
+
+The loader run (tb/dse_tb_loader.svh of eco/7_loader_bench.patch) gained a back-to-back part at PILOT_COUNT = 20,
+in which symbols select A = (1, 4) and B = (2, 5) in turn with ``kern_ready`` high. Forty kernel writes go to rows
+16t to 16t + 3 of the pair about to start, aimed to reach the loader from eight edges before a ``kern_last``
+transfer to one edge after it, every row at every one of those ten edges. The part checks latency 14 and no gap
+for every update, and every beat against the rows as they stood when its update started, where the row just
+written may arrive old in the update that starts at the aimed transfer.
+
+The aim rests on the crossing's timing: the request is registered in the core at the fourth ``clk`` edge after the
+first ``clk`` edge that follows the ring_clk edge ten cycles after the header flit. A probe of the RTL in the
+four-state simulator, made only while the part was written, found 39 of 40 writes at the edge aimed at and one
+an edge late, where a ring_clk edge and a ``clk`` edge fell at the same time. The aim now skips ring_clk edges
+within 5% of a period of a ``clk`` edge, and the probe then found all 40 at their edge. In the update that started
+at the aimed transfer the probe saw the row's old contents for the 20 writes aimed from three edges before the
+transfer to one after it, and the new contents for the 20 aimed four to eight edges before. The 12 aimed one to
+three edges before are those that waited for the start, and the 8 aimed at the transfer or after it reached an
+update in progress.
+
+The run was made in the four-state simulator on the loader of release 1.5 and on the mended loader.
+
+==============================  ========================================  ==========================================
+Part                            Loader of release 1.5                     Mended loader
+==============================  ========================================  ==========================================
+18 stall cases                  pass                                      pass
+8 cases of the boundary sweep   pass                                      pass
+back-to-back, 40 writes         fail, 302 errors                          pass, 313 updates at latency 14, no gap
+==============================  ========================================  ==========================================
+
+On the loader of release 1.5 the first errors were ``update 22 of (1, 4) has latency 18, 14 due`` and ``beat 0 of
+update 22 on the bus 5 cycles after kern_last of the one before, 1 due``, and the latency reached 54 at update
+311. The whole loader run took 9.2 s in the four-state simulator, including the build from its cache.
+
+Sign-off's bench, coverage and mutant checks of the delivered copy (run bench_writes) passed: bench 16 of 16,
+coverage, and 30 of 30 mutants with 18 of 20 in control logic. The two survivors are those of the earlier releases,
+in the scheduler and the history. The lockstep run against the frozen RTL with the loader patch applied passed
+with 0 mismatches.
+
+3. ECO
+======
+
+The ECO is made again from the frozen routed database with the mended netlist. flow/eco/registers.txt adds
+``beat_held``, and flow/eco/settings.tcl places it beside ``popped`` on the free clock. The first build stopped at
+equivalence: the routed netlist had an undriven net, ``eco__6656_ has no source``. Synthesis had buffered the core
+reset behind the synchronizer's bypass multiplexer with two inverters named by its own run, a cone ended at the
+second of them, and ``insert.tcl`` skipped that input because the start database has no cell of that name. The
+cones now end at the bypass multiplexers and take the inverters in, and ``insert.tcl`` stops on a cone input that
+is neither in the start database nor a new register. Run on the first cones, it stopped with ``cone input
+u_core_reset._11_/Y is neither in the start database nor a new register``.
+
+The ECO traced 109 registers and the enable cones of eleven start gates, inserted 712 cells and removed 395, and
+stitched 23 scan flops into chains of 736 to 747 flops (1.49%). The equivalence proofs of ``make hold-equiv`` (RTL
+to synthesis to the routed netlist) passed, and so did the lockstep run.
+
+4. Layouts
+==========
+
+The frozen design is unchanged, and its routed DEF still matches release 1.0. The three other layouts were built
+from the mended netlist (SHA-256 beginning ba436947) by the methods of release 1.5, at eight threads, the grade at
+six.
+
+==============  ===============================================  ===================
+Configuration   Layout                                           Routed DEF SHA-256
+==============  ===============================================  ===================
+dse_hold        ECO on the frozen routed database                81c9613b
+dse_1597        the frozen flow at the grade's constraints       55bb18b7
+dse_lp          the gating ECO on the delivered layout           9e02de50
+==============  ===============================================  ===================
+
+5. Sign-off
+===========
+
+Each layout had sign-off's routing, slack, rebuilt and frozen checks (runs writes_hold, writes_grade and
+writes_lp), which passed. Its figures are compared with release 1.5's whole runs below.
+
+==============================  ====================  ====================  ====================
+Figure                          dse_hold              dse_1597              dse_lp
+==============================  ====================  ====================  ====================
+Setup slack at SS, 1.5 / 1.6    +22.1 / +27.7 ps      +11.3 / +16.0 ps      +22.1 / +27.7 ps
+Hold slack at FF, 1.5 / 1.6     +3.9 / +3.9 ps        +3.5 / +4.0 ps        +3.2 / +2.6 ps
+Wire length, 1.5 / 1.6          541,559 / 541,680 um  540,940 / 545,060 um  541,596 / 541,720 um
+==============================  ====================  ====================  ====================
+
+The delivered copy's synthesized netlist has 63,594 cells by sign-off's count, against 63,136 in release 1.5
+(run hold_size_writes). The equivalence proofs of ``make hold-equiv``, ``make grade-equiv`` and ``make lp-equiv``
+passed. On the gated layout ``make lp-sram-timing SRAM_TIMING_DIR=build/lp/flow`` gave an SRAM clock advance of at
+least 6.0 ps and an SRAM input hold of at least 6.0 ps at FF.
+
+6. Not Done
+===========
+
+No whole sign-off run was made on the three new layouts before the release run, so runs/signoff.csv keeps the
+figures of release 1.5's whole runs, against which the release run's record checks measure.

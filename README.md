@@ -12,12 +12,37 @@ them from kernel SRAM to the filter. A register ring on its own clock programs i
 
 The picture shows the routed design (supply straps hidden): the history SRAMs in mirrored pairs along the north
 edge, the kernel SRAMs in the north-east, the pilot window at the west end, and the south and west pins. It is
-made by `make eco-readme-picture` from the delivered design's ECO layout with the loader mend (routed DEF with
-SHA-256 beginning c26ac3c6), which the whole sign-off run whole_hold judged.
+made by `make eco-readme-picture` from the delivered design's ECO layout of release 1.6 (routed DEF with SHA-256
+beginning 81c9613b).
 
 ## Status
 
-**Release 1.5 mends the loader of the delivered design: an update stays in progress until its `kern_last` is
+**Release 1.6 lets a kernel write to a row that the loader has read ahead wait for the pending update's start, so
+that updates follow each other without a gap and the 26-cycle update bound holds with kernel writes at any
+time.** The loader of release 1.5 flushed those rows and read them again, which delayed the pending update by up
+to four cycles. At PILOT_COUNT = 20, where an update fills the time between estimates, the delays added up past
+the bound. The update that such a write waits for may now stream the row's old contents, and a beat held on the
+bus by the filter ends the wait (Interface Specification, sections 5.4 and 6.5; Design Plan, section 14.2;
+[runs/loader_writes.rst](runs/loader_writes.rst)). The loader run gained a back-to-back part with 40 aimed kernel
+writes, which fails on the loader of release 1.5 and passes with the mend. The change is in the same loader patch
+and carried by `dse_hold`, `dse_1597` and `dse_lp`, whose three layouts were made again by the methods of release
+1.5. The frozen design `dse` is unchanged.
+
+The new layouts passed sign-off's routing, slack, rebuilt and frozen checks (runs writes_hold, writes_grade and
+writes_lp) and their equivalence proofs, and the delivered copy passed sign-off's bench, coverage and mutant
+checks (run bench_writes). Their release run has not been made yet, so release 1.6 is not signed off, and the
+tables below are those of release 1.5 on its own layouts, apart from the rows named in the next table.
+
+| Figure | Release 1.5 layouts | Release 1.6 layouts | Source |
+|---|---|---|---|
+| Loader run, back-to-back part with 40 aimed kernel writes | fails, latency up to 54 cycles | passes, 313 updates at latency 14 | loader run, four-state simulator |
+| Setup slack at SS, dse_hold / dse_1597 / dse_lp | +22.1 / +11.3 / +22.1 ps | +27.7 / +16.0 / +27.7 ps | sign-off slack |
+| Hold slack at FF, dse_hold / dse_1597 / dse_lp | +3.9 / +3.5 / +3.2 ps | +3.9 / +4.0 / +2.6 ps | sign-off slack |
+| Delivered ECO: cells added, removed; scan flops stitched | 736, 395; 22 | 712, 395; 23 (placement repair included) | ECO logs |
+| Mutants caught, all / control (dse_hold) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
+| SRAM clock advance and input hold at FF, dse_lp | 5.0 and 6.3 ps | 6.0 and 6.0 ps | lp-sram-timing |
+
+Release 1.5 mends the loader of the delivered design: an update stays in progress until its `kern_last` is
 transferred, as the Interface Specification, sections 5.3 and 5.4, gives.** The loader of releases 1.0 to 1.4
 ended an update when it issued the last SRAM read, up to five beats before `kern_last`, so a selection, a clear of
 enable or a kernel write in that window was handled as if the next update had started. The mend is an RTL patch
@@ -90,13 +115,13 @@ Release 1.0 is commit 172a439 and release 1.1 commit 76a725a, each signed off by
   routed DEF matches the released checksum ([flow/base_def.sha256](flow/base_def.sha256)).
 - `make eco-final eco-gds eco-views` builds the ECO from that database under build/eco/flow. With the loader
   mend its results differ from those of releases 1.1 to 1.4, and `make layouts-check` compares its synthesized
-  netlist and routed DEF, and the grade's routed DEF, with those that the whole runs of release 1.5 judged
-  ([flow/layouts.sha256](flow/layouts.sha256)).
+  netlist and routed DEF, and the grade's routed DEF, with those of release 1.6 that runs writes_hold and
+  writes_grade judged ([flow/layouts.sha256](flow/layouts.sha256)).
 
 The RTL is frozen at LANES = 5 with the outline fixed (core 254.34 x 127.17 um, die 258.66 x 129.33 um). The
 findings of the reviews, C1 to C4 for release 1.0, H1 to H15 for release 1.1, K1 to K4 for release 1.2, L1 to L5
-for release 1.3, M1 to M3 for release 1.4 and N1 to N5 for release 1.5, are fixed or answered and covered as the
-Design Review, sections 4 to 9, lists.
+for release 1.3, M1 to M3 for release 1.4, N1 to N5 for release 1.5 and P1 to P3 for release 1.6, are fixed or
+answered and covered as the Design Review, sections 4 to 10, lists.
 
 ## Targets and results
 
@@ -294,9 +319,15 @@ The project needs these tools on the machine:
 Nothing is open against the specification's limits, and no row stands in signoff/pending. The following are
 listed for the record.
 
-- The no-gap rule of the Interface Specification, section 5.4, now holds only for a pair requested at least three
-  edges before the `kern_last` transfer and with no kernel write to its first four rows in between. The old
-  loader had the same limit on the request and broke the rule's other cases.
+- The no-gap rule of the Interface Specification, section 5.4, holds for a pair requested at least three edges
+  before the `kern_last` transfer with `kern_ready` high up to it. A kernel write to one of the pair's first four
+  rows while the filter holds a beat still makes the loader read the pair again, and can leave a gap.
+- A kernel write that waits for the pending update's start may reach that update with the row's old contents,
+  as the Interface Specification, section 6.5, now allows. The loader run aims its writes by the crossing's own
+  timing, which a probe of the RTL confirmed while the run was written; the run itself cannot see where a write
+  reached the loader.
+- Release 1.6 has no release run yet, and runs/signoff.csv holds the figures of release 1.5's whole runs, against
+  which that run's record checks will measure the new layouts.
 - In the four-state simulator the bench's test-mode run stops on an unknown `est_data`, with and without the
   mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
 - The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression

@@ -108,8 +108,18 @@ The delivered copy's synthesized netlist has 63,594 cells by sign-off's count, a
 passed. On the gated layout ``make lp-sram-timing SRAM_TIMING_DIR=build/lp/flow`` gave an SRAM clock advance of at
 least 6.0 ps and an SRAM input hold of at least 6.0 ps at FF.
 
+The project's target check of the grade (``make grade-check-targets``, in CI) failed on the clock insertion
+delay, 326.15 ps against half the period, 313.0 ps, where release 1.5's grade had 232.4 ps. The clock tree of the
+new layout starts with three buffers of fanout 1, from the west pin at x = 6.5 um to x = 82.8 um and x = 166.7 um,
+and only then turns west again, nine levels in all against seven. The figure stands as a listed miss in
+checks/misses, which the check reads, and which made it fail when the listed figure was lowered below the measured
+one and when a row was added for a figure that passes.
+
 6. Not Done
 ===========
+
+The grade's clock insertion delay was not mended (section 5). The release run of release 1.6 was not made.
+
 
 No whole sign-off run was made on the three new layouts before the release run, so runs/signoff.csv keeps the
 figures of release 1.5's whole runs, against which the release run's record checks measure.

@@ -41,6 +41,7 @@ tables below are those of release 1.5 on its own layouts, apart from the rows na
 | Delivered ECO: cells added, removed; scan flops stitched | 736, 395; 22 | 712, 395; 23 (placement repair included) | ECO logs |
 | Mutants caught, all / control (dse_hold) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 | SRAM clock advance and input hold at FF, dse_lp | 5.0 and 6.3 ps | 6.0 and 6.0 ps | lp-sram-timing |
+| Grade's clock skew / insertion at SS (limit 30 ps / 313.0 ps) | 18.3 / 232.4 ps | 19.9 / 326.2 ps, insertion missed, listed in checks/misses | grade-check-targets |
 
 Release 1.5 mends the loader of the delivered design: an update stays in progress until its `kern_last` is
 transferred, as the Interface Specification, sections 5.3 and 5.4, gives.** The loader of releases 1.0 to 1.4
@@ -319,6 +320,14 @@ The project needs these tools on the machine:
 Nothing is open against the specification's limits, and no row stands in signoff/pending. The following are
 listed for the record.
 
+- The grade's layout of release 1.6 misses the project's own target of a clock insertion delay of at most half
+  the period: its latest register clock arrives 326.15 ps after the `clk` pin at SS, against 313.0 ps (232.4 ps
+  in release 1.5). Clock tree synthesis of the frozen flow started this tree with three single-fanout buffers that
+  take the trunk from the west pin to x = 167 um and back, nine levels against seven. Sign-off times the paths with
+  this tree and 5% OCV, and setup (+16.0 ps) and hold (+4.0 ps) pass. The miss stands in
+  [checks/misses](checks/misses), because the locked pending list admits no row of the project's own checks, and
+  the target check fails if the figure grows or once it is met with the row still there. It is not mended: the
+  frozen flow's clock tree script may not change, and no other method was tried in this release.
 - The no-gap rule of the Interface Specification, section 5.4, holds for a pair requested at least three edges
   before the `kern_last` transfer with `kern_ready` high up to it. A kernel write to one of the pair's first four
   rows while the filter holds a beat still makes the loader read the pair again, and can leave a gap.

@@ -115,6 +115,10 @@ and only then turns west again, nine levels in all against seven. The figure sta
 checks/misses, which the check reads, and which made it fail when the listed figure was lowered below the measured
 one and when a row was added for a figure that passes.
 
+CI on a clean checkout of commit 479a835 failed on that figure alone. On a clean checkout of commit f47fec1,
+which adds the list, it passed in 43.1 minutes (2,584 s) at up to 24.3 GB, alone on the machine; its
+layouts-check found the delivered netlist and DEF and the grade's DEF equal to those above.
+
 6. Not Done
 ===========
 

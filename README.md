@@ -239,18 +239,20 @@ gated RTL (one of them with a gate held open, which must fail). The second build
 layout of the frozen design with its checksum, the ECO's steps through routing and fill, the final files, views
 and frozen table, and then the gated design's gates, routing, final files, views and frozen table on the ECO's
 layout. The third builds the 1597.44 MHz grade's layout and views. `make layouts-check` then compares the
-delivered design's synthesized netlist and routed DEF and the grade's routed DEF with those that the whole runs of
-release 1.5 judged ([flow/layouts.sha256](flow/layouts.sha256)). Last, sign-off's early check, the floorplan, scan shift and target
+delivered design's synthesized netlist and routed DEF and the grade's routed DEF with those of release 1.6 that
+runs writes_hold and writes_grade judged ([flow/layouts.sha256](flow/layouts.sha256)). Last, sign-off's early check, the floorplan, scan shift and target
 checks run on the ECO's layout and on the grade's, sign-off's rebuilt-view and frozen checks on both, and its
 routing, slack, rebuilt-view and frozen checks on the gated design's layout, beside the gating run of the gated
 final netlist and the equivalence proofs of the four netlists. The routing and slack of the ECO's and the grade's
-layouts are not repeated in CI, because layouts-check finds both layouts equal byte for byte to those that their
-whole runs judged; with all three routed checks side by side, CI ran out of memory (commit 3c7bc53, after 55
+layouts are not repeated in CI, because layouts-check finds both layouts equal byte for byte to those whose
+routing and slack sign-off judged in those runs; with all three routed checks side by side, CI ran out of memory (commit 3c7bc53, after 55
 minutes). Each partial sign-off run takes four cores (`CHECK_JOBS`). On clean checkouts of
 commits 88dc385 and 8d575cc, CI passed in 48.0 and 47.9 minutes (2,879 and 2,871 s), each beside whole sign-off
 runs and other checks, with the machine at up to 44.1 and 46.0 GB of 48 GB. Run alone with release 1.4's rules,
 CI took 28.5 to 35.9 minutes and at most 25.5 GB. Alone on the machine, CI of the mended design passed on a
-clean checkout of commit a258f41 in 39.9 minutes (2,391 s) at up to 24.7 GB.
+clean checkout of commit a258f41 in 39.9 minutes (2,391 s) at up to 24.7 GB. CI of release 1.6 passed alone on
+a clean checkout of commit f47fec1 in 43.1 minutes (2,584 s) at up to 24.3 GB, with the grade's insertion miss
+open in checks/misses. On commit 479a835, before the list, it failed on that figure.
 
 `make signoff` rebuilds both designs, the grade and the gated design from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off of the four configurations, and then the project's scan and target checks on the

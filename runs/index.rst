@@ -124,6 +124,7 @@ bench_writes     eco_writes    lock, design, bench, coverage,        all pass, 1
 writes_hold      eco_writes    routing, slack, rebuilt, frozen       all pass, +27.7 ps                  18 min
 writes_grade     grade_writes  routing, slack, rebuilt, frozen       all pass, +16.0 ps                  18 min
 writes_lp        lp_writes     routing, slack, rebuilt, frozen       all pass, +27.7 ps                  20 min
+whole_writes     eco_writes    every check of dse_hold, --record     SIGNOFF PASS, 30 pass               55 min
 ===============  ============  ====================================  ==================================  ==========
 
 3. Other Records
@@ -161,5 +162,5 @@ release_1_5.rst         release 1.5: release run of the four                rele
 loader_writes.rst       release 1.6: kernel writes wait for the pending     eco_writes, grade_writes,
                         update, tests, ECO, layouts                         lp_writes, bench_writes,
                                                                             writes_hold, writes_grade,
-                                                                            writes_lp
+                                                                            writes_lp, whole_writes
 ======================  ==================================================  ============================

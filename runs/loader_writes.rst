@@ -119,11 +119,25 @@ CI on a clean checkout of commit 479a835 failed on that figure alone. On a clean
 which adds the list, it passed in 43.1 minutes (2,584 s) at up to 24.3 GB, alone on the machine; its
 layouts-check found the delivered netlist and DEF and the grade's DEF equal to those above.
 
+The delivered design's whole sign-off (run whole_writes, ``signoff run signoff/dse_hold.toml -j 8
+--record`` on the working tree of commit f5b3b65, alone on the machine) passed in 55 minutes.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 678 s
+   PASS  gatesim      24 of 24 items passed, 3047 s
+   PASS  mutants      2 of 2 items passed, 3189 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dse_hold: 30 passed; not applicable: antenna, levels, faults, record
+
+It gave setup +27.7 ps and hold +3.9 ps, 88.9 mW over the whole workload run, 0.51% IR drop, 99.7% of lines and
+99.4% of branches, and 30 of 30 and 18 of 20 mutants, the survivors being those of the earlier releases. Its
+figures replaced the delivered design's rows of runs/signoff.csv.
+
 6. Not Done
 ===========
 
-The grade's clock insertion delay was not mended (section 5). The release run of release 1.6 was not made.
-
-
-No whole sign-off run was made on the three new layouts before the release run, so runs/signoff.csv keeps the
-figures of release 1.5's whole runs, against which the release run's record checks measure.
+The grade's clock insertion delay was not mended (section 5). The release run of release 1.6 was not made, nor
+whole runs of the grade and the gated design on their new layouts, whose rows of runs/signoff.csv are still
+release 1.5's.

@@ -36,20 +36,20 @@ dse_1597,wire_length_um,540940
 dse_hold,bench_lanes,5
 dse_hold,bench_symbol_cycles,2458
 dse_hold,bench_update_latency,14
-dse_hold,cell_area_um2,11109.7
+dse_hold,cell_area_um2,11112.4
 dse_hold,core_area_um2,32344.4
 dse_hold,die_area_um2,33452.5
 dse_hold,excepted_endpoints,316
 dse_hold,exceptions,14
-dse_hold,hold_slack_ns,0.003876
+dse_hold,hold_slack_ns,0.003874
 dse_hold,lane_cycles_per_symbol,12290
 dse_hold,max_delays_ns,4.67817
 dse_hold,period_ns,0.678168
-dse_hold,power_mw,88.8786
-dse_hold,setup_slack_ns,0.022105
-dse_hold,synth_cells,63136
-dse_hold,timed_endpoints,50513
-dse_hold,wire_length_um,541559
+dse_hold,power_mw,88.8886
+dse_hold,setup_slack_ns,0.027651
+dse_hold,synth_cells,63594
+dse_hold,timed_endpoints,50517
+dse_hold,wire_length_um,541679
 dse_lp,bench_lanes,5
 dse_lp,bench_symbol_cycles,2458
 dse_lp,bench_update_latency,14

@@ -30,7 +30,11 @@ and carried by `dse_hold`, `dse_1597` and `dse_lp`, whose three layouts were mad
 
 The new layouts passed sign-off's routing, slack, rebuilt and frozen checks (runs writes_hold, writes_grade and
 writes_lp) and their equivalence proofs, and the delivered copy passed sign-off's bench, coverage and mutant
-checks (run bench_writes). Their release run has not been made yet, so release 1.6 is not signed off, and the
+checks (run bench_writes). The delivered design's whole sign-off on its new layout (run whole_writes,
+`--record`, on the working tree of commit f5b3b65) then passed with 30 checks in 55 minutes: setup +27.7 ps,
+hold +3.9 ps, 88.9 mW over the whole workload run, 0.51% IR drop, gate-level 24 of 24, 30 of 30 and 18 of 20
+mutants, 99.7% of lines and 99.4% of branches, and its figures replaced release 1.5's rows of runs/signoff.csv.
+The release run of the four configurations has not been made yet, so release 1.6 is not signed off, and the
 tables below are those of release 1.5 on its own layouts, apart from the rows named in the next table.
 
 | Figure | Release 1.5 layouts | Release 1.6 layouts | Source |
@@ -337,8 +341,9 @@ listed for the record.
   as the Interface Specification, section 6.5, now allows. The loader run aims its writes by the crossing's own
   timing, which a probe of the RTL confirmed while the run was written; the run itself cannot see where a write
   reached the loader.
-- Release 1.6 has no release run yet, and runs/signoff.csv holds the figures of release 1.5's whole runs, against
-  which that run's record checks will measure the new layouts.
+- Release 1.6 has no release run yet. runs/signoff.csv holds the figures of the delivered design's whole run
+  whole_writes and, for the grade and the gated design, of release 1.5's whole runs, against which that
+  run's record checks will measure the new layouts.
 - In the four-state simulator the bench's test-mode run stops on an unknown `est_data`, with and without the
   mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
 - The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression

@@ -36,8 +36,10 @@ PNR_HOOK_REPORT    = tools/hooks/place_report.tcl
 PNR_HOOK_CTS       =
 PNR_HOOK_FINAL     = tools/hooks/final_wiring.tcl
 
-# Timing of the grade's steps as the sign-off timer reads it
+# Timing of the grade's steps as the sign-off timer reads it, and the grade's
+# clock tree hook, which builds the trees again under that timing
 PNR_HOOK_TIMING    = tools/hooks/table_timing.tcl
+PNR_HOOK_GRADE_CTS = tools/hooks/grade_cts.tcl
 
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
@@ -58,4 +60,4 @@ SIM_RTL            = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_TH
 EQUIV              = eqcheck --config
 EQUIV_VERSION      = eqcheck --version
 
-export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_REPORT PNR_HOOK_CTS PNR_HOOK_FINAL PNR_HOOK_TIMING
+export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_REPORT PNR_HOOK_CTS PNR_HOOK_FINAL PNR_HOOK_TIMING PNR_HOOK_GRADE_CTS

@@ -99,6 +99,20 @@ include checks/checks.mk
 include tests/ring_pair/ring_pair.mk
 include tests/gating/gating.mk
 
+# ------------------------------------------------------------------------------
+# Figures of the timing models
+# ------------------------------------------------------------------------------
+
+# The port, clock tree and period figures that the Integration Notes quote, read
+# from the committed timing models of each layout at ideal transitions and 4 fF,
+# with the mean register arrivals of the sessions that wrote them.
+.PHONY: view-figures
+
+view-figures: $(ECO_VIEW_FILES) $(GRADE_VIEW_FILES) $(LP_VIEW_FILES)
+	python3 flow/view_figures.py $(VIEWS_KEPT) $(ECO_DIR)/logs
+	python3 flow/view_figures.py $(GRADE_VIEWS_KEPT) $(GRADE_LAYOUT_DIR)/logs
+	python3 flow/view_figures.py $(LP_VIEWS_KEPT) $(LP_DIR)/logs
+
 .PHONY: ci signoff release rtl-check model cases bench four-state synth equiv check-floorplan versions clean
 
 # ------------------------------------------------------------------------------

@@ -62,8 +62,6 @@ check-scan: $(CELL_MODELS) checks/scan_netlist.tcl checks/scan_chains.tcl checks
 # Targets
 # ------------------------------------------------------------------------------
 
-# A target that is not met yet stands in checks/misses under the key
-# CONFIGURATION_FIGURE, with its figure, and then fails only if it grows.
-check-targets: checks/targets.tcl checks/misses $(FLOW_SETTINGS) $(CHECK_DATABASE)
+check-targets: checks/targets.tcl $(FLOW_SETTINGS) $(CHECK_DATABASE)
 	@mkdir -p $(CHECKS_DIR)
-	TARGETS_NAME=$(basename $(notdir $(SIGNOFF_CONFIG))) $(PNR) -log $(CHECKS_DIR)/targets.log checks/targets.tcl
+	$(PNR) -log $(CHECKS_DIR)/targets.log checks/targets.tcl

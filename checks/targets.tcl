@@ -18,37 +18,11 @@ set slvt_share_limit       32.0
 set clock_skew_limit       30.0
 set clock_insertion_share  0.5
 
-# Listed misses of this configuration: NAME_FIGURE, the figure when it was
-# listed, and the reason. The locked pending list of sign-off admits no rows
-# of the project's own checks, so they stand in a list of their own.
-set listed [dict create]
-if {[file readable checks/misses]} {
-    set stream [open checks/misses]
-    foreach row [split [read $stream] \n] {
-        set fields [regexp -all -inline {\S+} $row]
-        set prefix "$::env(TARGETS_NAME)_"
-        if {[llength $fields] >= 2 && [string first $prefix [lindex $fields 0]] == 0} {
-            dict set listed [string range [lindex $fields 0] [string length $prefix] end] [lindex $fields 1]
-        }
-    }
-    close $stream
-}
-
-# A listed figure is open while it is missed by no more than when it was
-# listed. A row under which the figure passes must be removed.
 set failures 0
-set open 0
 proc figure {name value limit} {
-    global failures report listed open
+    global failures report
     if {$value <= $limit} {
         set result pass
-        if {[dict exists $listed $name]} {
-            set result FAIL
-            incr failures
-        }
-    } elseif {[dict exists $listed $name] && [format %.2f $value] <= [dict get $listed $name]} {
-        set result open
-        incr open
     } else {
         set result FAIL
         incr failures
@@ -205,4 +179,4 @@ if {$failures} {
     puts "targets: $failures failed"
     exit 1
 }
-puts "targets: all pass, $open open in checks/misses"
+puts "targets: all pass"

@@ -142,15 +142,15 @@ reaches the estimator's pin plus that mean arrival. Any offset from it is taken 
 for setup, or from its hold margin.
 
 The insertion delays are given below, from the timing models of the ECO layout and the sessions that
-wrote them, for a rising edge with an ideal transition at the pin.
+wrote them, for a rising edge with an ideal transition at the pin (``make view-figures``).
 
 ==========  ======  =========================  ============================  ==========================
 Clock       Corner  Least tree path (ps)       Greatest tree path (ps)       Mean register arrival (ps)
 ==========  ======  =========================  ============================  ==========================
-clk         SS      134.9 (an estimate)        287.7                         271.5
+clk         SS      134.9 (an estimate)        287.0                         271.5
 clk         FF      87.7 (an estimate)         181.4                         170.4
-ring_clk    SS      260.1                      276.3                         269.4
-ring_clk    FF      155.1                      172.6                         166.6
+ring_clk    SS      259.7                      274.4                         267.9
+ring_clk    FF      155.1                      171.8                         165.8
 ==========  ======  =========================  ============================  ==========================
 
 The models give the insertion delay as their least and greatest clock tree paths. The least path of ``clk``
@@ -282,7 +282,7 @@ flop through a gate with ``rst_n`` (section 6), which gives the models one arc f
 ``rst_n`` to ``pilot_ready``. Its delay is 197.2 to 212.3 ps at SS and 102.2 to 111.6 ps at FF, with an ideal
 transition at ``rst_n`` and 4 fF of load. The models carry that delay but not its bound, which stands in the
 block's own constraints. The input checks are given below as the largest of each group's bits. They are read
-from the models of the ECO layout with ideal transitions.
+from the models of the ECO layout with ideal transitions (``make view-figures``).
 
 ===============================  ==========  ===========  ===========  ===========  ===========
 Inputs                           Clock       Setup SS     Hold SS      Setup FF     Hold FF
@@ -290,7 +290,7 @@ Inputs                           Clock       Setup SS     Hold SS      Setup FF 
 pilot_valid, pilot_first,        clk         -103.5 ps    212.7 ps     -83.7 ps     144.5 ps
 pilot_data
 
-kern_ready                       clk         -21.7 ps     207.3 ps     -21.3 ps     136.6 ps
+kern_ready                       clk         -16.9 ps     221.7 ps     -18.7 ps     140.6 ps
 
 scan_in[14:0]                    clk         -100.9 ps    214.3 ps     -74.2 ps     143.0 ps
 
@@ -312,10 +312,10 @@ block's clock tree.
 Outputs                          Clock       SS (ps)              FF (ps)
 ===============================  ==========  ===================  ===================
 pilot_ready                      clk         456.8 to 508.5       264.9 to 289.6
-est_valid, est_data              clk         366.2 to 523.3       220.8 to 301.2
-kern_valid, kern_first,          clk         385.0 to 504.9       228.3 to 293.7
+est_valid, est_data              clk         366.2 to 523.3       220.8 to 302.7
+kern_valid, kern_first,          clk         386.6 to 510.8       229.4 to 295.9
 kern_last, kern_data
-scan_out                         clk         370.5 to 514.8       222.6 to 297.9
+scan_out                         clk         370.5 to 514.7       222.6 to 297.9
 ring_out_valid, ring_out_first,  ring_clk    363.1 to 402.1       209.1 to 226.7
 ring_out_data
 ===============================  ==========  ===================  ===================
@@ -323,14 +323,18 @@ ring_out_data
 ``test_mode`` and ``scan_en`` have no arcs, because the functional mode holds them at 0. The reset inputs have
 a setup (recovery) time only, because removal is left to their synchronizers. ``kern_ready`` passes logic
 before its flops (Interface Specification, section 5.1), which gives it the largest setup time on ``clk``.
-The ``clk`` pin carries a minimum period of 670.0 ps at SS and 389.6 ps at FF, the period at which the
-block's worst internal path would just meet. In the ECO layout the worst path lies in the metric unit
-and passes no SRAM, and the worst path into or out of an SRAM has 113 ps of slack at SS, but the periods rest
-on the SRAMs' typical-only model and are estimates.
+The ``clk`` pin carries a minimum period of 678.2 ps at SS and 419.6 ps at FF in the models. These are
+not the periods of the block's worst internal path: timed on the same netlist, parasitics and constraints by
+the timer's least-period report, in a probe run while these figures were taken and not part of the build,
+that path would just meet at 670.0 ps at SS and 389.6 ps at FF. What sets the models' larger figures was not
+traced, so the chip should hold ``clk`` to the models' figures. In the ECO layout the worst path lies in the
+metric unit and passes no SRAM, and the worst path into or out of an SRAM (an address input of history bank 6)
+has 113 ps of slack at SS in the same probe, but the periods rest on the SRAMs' typical-only model and are
+estimates.
 
-Hold inside the block does not show in the models. Its worst slack at FF is small (3.5 ps in the timing of the
-views of the ECO layout), so a flat timing run of the chip should judge these paths with the block's
-netlist and parasitics and keep the hold uncertainty of 8 ps.
+Hold inside the block does not show in the models. Its worst slack is small (+3.9 ps at FF by sign-off's
+slack check of the ECO layout, run whole_writes), so a flat timing run of the chip should judge these paths
+with the block's netlist and parasitics and keep the hold uncertainty of 8 ps.
 
 9. Update bound
 ===============
@@ -351,7 +355,7 @@ The block has sixteen scan chains, and chain i runs from ``scan_in[i]`` to ``sca
 ``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled, and ``scan_en`` selects the scan
 input of every flop and holds every clock gate open. In operation both are held low.
 
-The ECO adds 22 scan flops, ten of the selection hold and twelve of the loader mend, which it stitches between
+The ECO adds 23 scan flops, ten of the selection hold and thirteen of the loader mend, which it stitches between
 neighbouring ``clk`` flops of the chains nearest to them, never at a chain's end, so every scan output keeps its
 last flop. The chains are listed below, from the ECO's stitching report (``build/eco/flow/scan_chains.rpt``),
 which the scan shift check traces again in the final netlist. The kit's scan flop has an inverted output only,
@@ -361,15 +365,18 @@ so a chain may deliver the complement of the bits shifted in.
 Chains             Ports                        Flops   Latches   Output         Clocks
 =================  ===========================  ======  ========  =============  ======================================
 0 to 7             scan_in[i] to scan_out[i]    737     0         inverted       clk
-8, 10, 11 and 13   scan_in[i] to scan_out[i]    736     0         as shifted in  clk
-9 and 14           scan_in[i] to scan_out[i]    740     0         as shifted in  clk
+8, 10 and 13       scan_in[i] to scan_out[i]    736     0         as shifted in  clk
+9                  scan_in[9] to scan_out[9]    739     0         inverted       clk
+11                 scan_in[11] to scan_out[11]  737     0         inverted       clk
 12                 scan_in[12] to scan_out[12]  738     0         as shifted in  clk
-15                 scan_in[15] to scan_out[15]  748     1         as shifted in  ring_clk for the first 191 flops, then
+14                 scan_in[14] to scan_out[14]  742     0         as shifted in  clk
+15                 scan_in[15] to scan_out[15]  747     1         inverted       ring_clk for the first 191 flops, then
                                                                                  clk
 =================  ===========================  ======  ========  =============  ======================================
 
-A full load takes 748 shift cycles. Chains 9 and 14 hold four of the new flops each, chain 12 two and chain 15
-twelve, so every chain output has the polarity of release 1.0. In chain 15 the lockup latch passes the last
+A full load takes 747 shift cycles. Chain 9 holds three of the new flops, chain 11 one, chain 12 two, chain 14
+six and chain 15 eleven, so the outputs of chains 9, 11 and 15 are inverted against release 1.0, and the other
+chains keep its polarity. In chain 15 the lockup latch passes the last
 ``ring_clk`` bit to the first ``clk`` flop. The scan shift simulation of ``make hold-check-scan`` traces these
 lengths and polarities in the final netlist of the ECO layout and flushes every chain through it.
 
@@ -471,9 +478,9 @@ constraints, whose ``create_clock`` of ``clk`` gives 678.168 or 626.001 ps. A GD
 grade whose models were loaded, because the two layouts place and route the cells differently.
 
 The grade's clock tree is its own. In the sessions that wrote its timing models, the mean register arrival of
-``clk`` is 208.8 ps at SS and 139.4 ps at FF, and that of ``ring_clk`` 213.2 and 139.1 ps, against 271.5,
-170.4, 269.4 and 166.6 ps in the standard grade (section 5.2). A chip tree balanced for one grade therefore
-misplaces the other's port registers by up to 63 ps. Its scan chains are stitched by the same rule but hold other flops, and the scan
+``clk`` is 217.7 ps at SS and 143.8 ps at FF, and that of ``ring_clk`` 208.9 and 137.5 ps, against 271.5,
+170.4, 267.9 and 165.8 ps in the standard grade (section 5.2). A chip tree balanced for one grade therefore
+misplaces the other's port registers by up to 59 ps. Its scan chains are stitched by the same rule but hold other flops, and the scan
 shift check of ``make grade-check-scan`` traces them in its final netlist.
 
 The figures of the sections before this one belong to the standard grade.

@@ -985,9 +985,10 @@ both modes after every batch. It moved nothing, and its GDS differed from the de
 threshold-voltage implants alone, but the ``kern_ready`` fan-out stayed 7.1 ps short. The second sized the cells
 of those paths on top of it and ended 1.3 ps short. The third is a new layout of the delivered design's netlist
 by the frozen flow at the grade's constraints, from the same floorplan script, outline, pins and grid. The
-frozen stage scripts run unchanged in build/grade/layout, and the only other difference is the timing hook of
-the placement, clock tree and routing stages (tools/README.rst). It met setup with 19.8 ps to spare and is the
-grade.
+frozen stage scripts run unchanged in build/grade/layout, and the only other differences are the timing hook of
+the placement and routing stages, and a clock tree hook that sets the same timing and then builds the clock
+trees again, replacing those that the stage built before it (tools/README.rst). It met setup with 19.8 ps to
+spare and is the grade.
 
 12.4 Sign-off
 -------------
@@ -1291,13 +1292,15 @@ Configuration   Layout
 ==============  ===================================================================================
 ``dse_hold``    the delivered design's ECO on the frozen routed database (section 14.4)
 ``dse_1597``    a new layout by the frozen flow at the grade's constraints, as the third attempt of
-                section 12.3
+                section 12.3, with the clock tree hook that builds the trees again
 ``dse_lp``      the gating ECO of section 13.3 on the new delivered layout
 ==============  ===================================================================================
 
 The gated design's functional constraints now name another reference register than the delivered design's,
-because its mean clock arrival moved, so they are a view of its own (views/lp/dse_func.sdc). No ECO or metal
-script became unused, because each layout is made by the same scripts as before.
+because its mean clock arrival moved, so they are a view of its own (views/lp/dse_func.sdc). In the grade's layout the
+latest register clock arrives 240.09 ps after the ``clk`` pin at SS, against the target of half the period
+(313.0 ps). No ECO or metal script became unused, because each layout is made by the same scripts as
+before.
 
 14.6 Sign-off
 -------------

@@ -29,14 +29,18 @@ $(GRADE_DESCRIPTION): flow/grade/description.py $(ECO_DESCRIPTION) $(GRADE_LIMIT
 # ------------------------------------------------------------------------------
 
 # The frozen stage scripts run unchanged on the delivered design's netlist,
-# with the grade's functional constraints. Their placement, clock tree and
-# detailed routing hooks time gate inputs as sign-off does.
+# with the grade's functional constraints. Their placement and detailed
+# routing hooks time gate inputs as sign-off does. The clock tree hook does so
+# too, and builds the trees again under that timing: the stage's first trees,
+# built before the hook, gave the grade a trunk of single-fanout buffers from
+# the west pin to x = 167 um and back, and clock arrivals over half the
+# period.
 GRADE_LAYOUT_DIR   := $(GRADE_BUILD)/layout
 GRADE_LAYOUT_MAKE   = $(MAKE) --no-print-directory -o $(ECO_NETLIST) FLOW_DIR=$(GRADE_LAYOUT_DIR) \
                       NETLIST=$(ECO_NETLIST) SDC_FUNC=$(GRADE_SDC) PNR_HOOK_PLACE=$(PNR_HOOK_TIMING) \
-                      PNR_HOOK_CTS=$(PNR_HOOK_TIMING) PNR_HOOK_ROUTE=$(PNR_HOOK_TIMING)
+                      PNR_HOOK_CTS=$(PNR_HOOK_GRADE_CTS) PNR_HOOK_ROUTE=$(PNR_HOOK_TIMING)
 GRADE_LAYOUT_INPUTS = $(ECO_NETLIST) $(GRADE_SDC) $(SDC_SHIFT) $(FLOW_SETTINGS) $(wildcard flow/*.tcl) \
-                      flow/pin_order.txt $(PNR_HOOK_TIMING)
+                      flow/pin_order.txt $(PNR_HOOK_TIMING) $(PNR_HOOK_GRADE_CTS)
 
 GRADE_PLACED_DEF    := $(GRADE_LAYOUT_DIR)/3_place.def
 GRADE_FINAL_ODB     := $(GRADE_LAYOUT_DIR)/6_final.odb

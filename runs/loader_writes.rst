@@ -111,9 +111,8 @@ least 6.0 ps and an SRAM input hold of at least 6.0 ps at FF.
 The project's target check of the grade (``make grade-check-targets``, in CI) failed on the clock insertion
 delay, 326.15 ps against half the period, 313.0 ps, where release 1.5's grade had 232.4 ps. The clock tree of the
 new layout starts with three buffers of fanout 1, from the west pin at x = 6.5 um to x = 82.8 um and x = 166.7 um,
-and only then turns west again, nine levels in all against seven. The figure stands as a listed miss in
-checks/misses, which the check reads, and which made it fail when the listed figure was lowered below the measured
-one and when a row was added for a figure that passes.
+and only then turns west again, nine levels in all against seven. The figure stood for a while as a listed miss
+in a list of the target check's own, which section 6 removes with the cause of the miss.
 
 CI on a clean checkout of commit 479a835 failed on that figure alone. On a clean checkout of commit f47fec1,
 which adds the list, it passed in 43.1 minutes (2,584 s) at up to 24.3 GB, alone on the machine; its
@@ -135,9 +134,67 @@ It gave setup +27.7 ps and hold +3.9 ps, 88.9 mW over the whole workload run, 0.
 99.4% of branches, and 30 of 30 and 18 of 20 mutants, the survivors being those of the earlier releases. Its
 figures replaced the delivered design's rows of runs/signoff.csv.
 
-6. Not Done
+6. Grade Clock Tree
+===================
+
+The layout of section 4 left the grade's clock insertion delay over the project's target, and the target check
+read the figure from a list of its own. That list was removed: a miss of the project's own checks stands in the
+pending list and nowhere else. On the layout of section 4 (routed DEF beginning 55bb18b7) the target check without
+the list failed, as it should:
+
+.. code-block:: text
+
+   pass  clk_skew_ps                   19.88      30.00
+   FAIL  clk_insertion_ps             326.15     313.00
+   pass  ring_clk_skew_ps               8.43      30.00
+   pass  ring_clk_insertion_ps        310.71    5000.00
+   targets: 1 failed
+
+The frozen clock tree stage runs ``clock_tree_synthesis`` first and sources its hook after it, so the grade's
+timing hook, which times the inputs of a gate one at a time as sign-off does, came only after the trees were
+built. To find the cause, the stage's tree step was run again on the grade's placement of section 4 in trials
+outside the build, four threads each, and the latest register clock arrival was read at SS without derates,
+with parasitics estimated at placement (the target check reads routed parasitics, which gave 326.15 ps for the
+layout of trial 0):
+
+=====  ================================================================================  =========  ======
+Trial  Tree step                                                                         Latest     Levels
+=====  ================================================================================  =========  ======
+0      as the stage runs it: trees under the default timing, the timing hook after       339.4 ps   9
+1      as 0, then the timing hook and ``clock_tree_synthesis`` again with the            244.6 ps   8
+       stage's options, which replaces the trees
+2      as 1, with ``-root_buf BUFx12_ASAP7_75t_L``, the delivered tree's root cell       249.7 ps   10
+3      as 2, with ``-distance_between_buffers 120``                                      250.3 ps   10
+4      the timing hook before a single ``clock_tree_synthesis``                          296.4 ps   9
+=====  ================================================================================  =========  ======
+
+In trial 0 the trunk ran from the west pin through three buffers of fanout 1 (x = 6.5, 82.8 and 166.7 um) before it
+turned west; in trial 1 the root buffer at the pin drives a buffer at x = 115.9 um, which fans out to five. A
+root cell or a longer buffer distance gained nothing over trial 1. Trial 4 shows that the gate timing alone
+explains only part of the gain: the second build, which starts from the propagated clocks of the first trees, gave
+the shortest trunk. Why the tree builder placed trial 0's root so far east was not found.
+
+The grade's clock tree hook (tools/README.rst) therefore sets the timing hook and builds the trees again, as in
+trial 1, and the frozen stage scripts stay unchanged. The grade's layout was made again from its placement, which
+the hook does not touch (``make grade-layout``, eight threads, 11 minutes from the tree to the routed files), with
+the routed DEF beginning 5bc5896f. Its target check then passed:
+
+.. code-block:: text
+
+   pass  slvt_share_pct                17.58      32.00
+   pass  clk_skew_ps                   19.16      30.00
+   pass  clk_insertion_ps             240.09     313.00
+   pass  ring_clk_skew_ps               9.16      30.00
+   pass  ring_clk_insertion_ps        221.97    5000.00
+   targets: all pass
+
+On that layout sign-off's routing, slack, rebuilt and frozen checks (run grade_tree, ``make grade-routed``), the
+grade's equivalence proof (``make grade-equiv``) and its scan shift check (``make grade-check-scan``) passed.
+Sign-off gave setup +22.5 ps at SS and hold +3.5 ps at FF, against +16.0 and +4.0 ps on the layout of section 4,
+and 558,070 um of wire against 545,060 um.
+
+7. Not Done
 ===========
 
-The grade's clock insertion delay was not mended (section 5). The release run of release 1.6 was not made, nor
-whole runs of the grade and the gated design on their new layouts, whose rows of runs/signoff.csv are still
-release 1.5's.
+The release run of release 1.6 was not made, nor a whole run of the gated design on its new layout, whose rows of
+runs/signoff.csv are still release 1.5's.

@@ -45,7 +45,7 @@ tables below are those of release 1.5 on its own layouts, apart from the rows na
 | Delivered ECO: cells added, removed; scan flops stitched | 736, 395; 22 | 712, 395; 23 (placement repair included) | ECO logs |
 | Mutants caught, all / control (dse_hold) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 | SRAM clock advance and input hold at FF, dse_lp | 5.0 and 6.3 ps | 6.0 and 6.0 ps | lp-sram-timing |
-| Grade's clock skew / insertion at SS (limit 30 ps / 313.0 ps) | 18.3 / 232.4 ps | 19.9 / 326.2 ps, insertion missed, listed in checks/misses | grade-check-targets |
+| Grade's clock skew / insertion at SS (limit 30 ps / 313.0 ps) | 18.3 / 232.4 ps | 19.2 / 240.1 ps, with the grade's clock tree hook | grade-check-targets |
 
 Release 1.5 mends the loader of the delivered design: an update stays in progress until its `kern_last` is
 transferred, as the Interface Specification, sections 5.3 and 5.4, gives.** The loader of releases 1.0 to 1.4
@@ -255,8 +255,8 @@ commits 88dc385 and 8d575cc, CI passed in 48.0 and 47.9 minutes (2,879 and 2,871
 runs and other checks, with the machine at up to 44.1 and 46.0 GB of 48 GB. Run alone with release 1.4's rules,
 CI took 28.5 to 35.9 minutes and at most 25.5 GB. Alone on the machine, CI of the mended design passed on a
 clean checkout of commit a258f41 in 39.9 minutes (2,391 s) at up to 24.7 GB. CI of release 1.6 passed alone on
-a clean checkout of commit f47fec1 in 43.1 minutes (2,584 s) at up to 24.3 GB, with the grade's insertion miss
-open in checks/misses. On commit 479a835, before the list, it failed on that figure.
+a clean checkout of commit f47fec1 in 43.1 minutes (2,584 s) at up to 24.3 GB, on the grade's first layout of
+release 1.6, which the target check now fails.
 
 `make signoff` rebuilds both designs, the grade and the gated design from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off of the four configurations, and then the project's scan and target checks on the
@@ -326,14 +326,6 @@ The project needs these tools on the machine:
 Nothing is open against the specification's limits, and no row stands in signoff/pending. The following are
 listed for the record.
 
-- The grade's layout of release 1.6 misses the project's own target of a clock insertion delay of at most half
-  the period: its latest register clock arrives 326.15 ps after the `clk` pin at SS, against 313.0 ps (232.4 ps
-  in release 1.5). Clock tree synthesis of the frozen flow started this tree with three single-fanout buffers that
-  take the trunk from the west pin to x = 167 um and back, nine levels against seven. Sign-off times the paths with
-  this tree and 5% OCV, and setup (+16.0 ps) and hold (+4.0 ps) pass. The miss stands in
-  [checks/misses](checks/misses), because the locked pending list admits no row of the project's own checks, and
-  the target check fails if the figure grows or once it is met with the row still there. It is not mended: the
-  frozen flow's clock tree script may not change, and no other method was tried in this release.
 - The no-gap rule of the Interface Specification, section 5.4, holds for a pair requested at least three edges
   before the `kern_last` transfer with `kern_ready` high up to it. A kernel write to one of the pair's first four
   rows while the filter holds a beat still makes the loader read the pair again, and can leave a gap.

@@ -41,6 +41,7 @@ grade_loader  2026-12-23  5       GDS         +11.3   0         +3.5   0        
 eco_writes    2026-12-24  5       GDS         +27.7   0         +3.9   0         0    n/a        loader_writes.rst
 grade_writes  2026-12-24  5       GDS         +16.0   0         +4.0   0         0    n/a        loader_writes.rst
 lp_writes     2026-12-24  5       GDS         +27.7   0         +2.6   0         0    n/a        loader_writes.rst
+grade_tree    2026-12-24  5       GDS         +22.5   0         +3.5   0         0    n/a        loader_writes.rst
 ============  ==========  ======  ==========  ======  ========  =====  ========  ===  =========  ======================
 
 Placed runs are timed with ideal clocks on a fresh global route, and their hold is not a sign-off figure.
@@ -52,7 +53,8 @@ second attempt's hold and area were not taken. Run lp_gate is the SRAM clock gat
 (build/lp/flow), timed by sign-off. Runs eco_loader_1 and eco_loader are the first and the last attempt of the
 delivered design's ECO with the loader mend, and lp_loader and grade_loader the gated design and the grade on
 that netlist, all timed by sign-off (run eco_loader_1 at 1 ps resolution of its report, TNS as its sum of
-misses). Runs eco_writes, grade_writes and lp_writes are the three layouts of release 1.6, timed by sign-off.
+misses). Runs eco_writes, grade_writes and lp_writes are the three layouts of release 1.6, and grade_tree the
+grade's layout with its clock tree hook, timed by sign-off.
 The other routed runs
 are timed on the flow's own extraction after the ECO, and their hold is the worst of func and shift
 at SS and FF. Router DRC counts start with detailed routing. Area is standard-cell area without macros, taps
@@ -124,6 +126,8 @@ bench_writes     eco_writes    lock, design, bench, coverage,        all pass, 1
 writes_hold      eco_writes    routing, slack, rebuilt, frozen       all pass, +27.7 ps                  18 min
 writes_grade     grade_writes  routing, slack, rebuilt, frozen       all pass, +16.0 ps                  18 min
 writes_lp        lp_writes     routing, slack, rebuilt, frozen       all pass, +27.7 ps                  20 min
+grade_tree       grade_tree    routing, slack, rebuilt, frozen       all pass, +22.5 ps                  19 min
+whole_grade      grade_tree    every check of dse_1597, --record     SIGNOFF PASS, 30 pass               65 min
 whole_writes     eco_writes    every check of dse_hold, --record     SIGNOFF PASS, 30 pass               55 min
 ===============  ============  ====================================  ==================================  ==========
 
@@ -162,5 +166,6 @@ release_1_5.rst         release 1.5: release run of the four                rele
 loader_writes.rst       release 1.6: kernel writes wait for the pending     eco_writes, grade_writes,
                         update, tests, ECO, layouts                         lp_writes, bench_writes,
                                                                             writes_hold, writes_grade,
-                                                                            writes_lp, whole_writes
+                                                                            writes_lp, whole_writes,
+                                                                            grade_tree, whole_grade
 ======================  ==================================================  ============================

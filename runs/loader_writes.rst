@@ -193,8 +193,27 @@ grade's equivalence proof (``make grade-equiv``) and its scan shift check (``mak
 Sign-off gave setup +22.5 ps at SS and hold +3.5 ps at FF, against +16.0 and +4.0 ps on the layout of section 4,
 and 558,070 um of wire against 545,060 um.
 
+The grade's whole sign-off on that layout (run whole_grade, ``signoff run signoff/dse_1597.toml -j 7 --record``
+on the working tree of commit c0f5ee3, beside the builds of the release run's clone) passed in 65 minutes:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 753 s
+   PASS  gatesim      24 of 24 items passed, 3785 s
+   PASS  mutants      2 of 2 items passed, 3907 s
+   PASS  ir           2 of 2 items passed, 3913 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dse_1597: 30 passed; not applicable: antenna, levels, faults, record
+
+It gave setup +22.5 ps and hold +3.5 ps, 95.5 mW over the whole workload run, 0.50% IR drop (3.51 mV), 19.3 ps of
+clock skew and 7.0 ps of port register skew, 99.7% of lines and 99.4% of branches, and 30 of 30 and 18 of 20
+mutants. Its figures replaced the grade's rows of runs/signoff.csv; the wire length, 558,067 um, is 3.2% over
+release 1.5's recorded 540,940 um, beyond the 2% of the record check, which is why the run came before the
+release run.
+
 7. Not Done
 ===========
 
-The release run of release 1.6 was not made, nor a whole run of the gated design on its new layout, whose rows of
-runs/signoff.csv are still release 1.5's.
+No whole run of the gated design on its layout of release 1.6 was made before the release run, so its rows of
+runs/signoff.csv are still release 1.5's, against which the release run's record check measures it.

@@ -19,20 +19,20 @@ dse,wire_length_um,533158
 dse_1597,bench_lanes,5
 dse_1597,bench_symbol_cycles,2458
 dse_1597,bench_update_latency,14
-dse_1597,cell_area_um2,11088.8
+dse_1597,cell_area_um2,11180.7
 dse_1597,core_area_um2,32344.4
 dse_1597,die_area_um2,33452.5
 dse_1597,excepted_endpoints,316
 dse_1597,exceptions,14
-dse_1597,hold_slack_ns,0.003535
+dse_1597,hold_slack_ns,0.003481
 dse_1597,lane_cycles_per_symbol,12290
 dse_1597,max_delays_ns,4.626
 dse_1597,period_ns,0.626001
-dse_1597,power_mw,95.2598
-dse_1597,setup_slack_ns,0.011289
-dse_1597,synth_cells,63136
-dse_1597,timed_endpoints,50511
-dse_1597,wire_length_um,540940
+dse_1597,power_mw,95.4627
+dse_1597,setup_slack_ns,0.022545
+dse_1597,synth_cells,63594
+dse_1597,timed_endpoints,50515
+dse_1597,wire_length_um,558067
 dse_hold,bench_lanes,5
 dse_hold,bench_symbol_cycles,2458
 dse_hold,bench_update_latency,14

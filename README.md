@@ -28,24 +28,34 @@ writes, which fails on the loader of release 1.5 and passes with the mend. The c
 and carried by `dse_hold`, `dse_1597` and `dse_lp`, whose three layouts were made again by the methods of release
 1.5. The frozen design `dse` is unchanged.
 
-The new layouts passed sign-off's routing, slack, rebuilt and frozen checks (runs writes_hold, writes_grade and
-writes_lp) and their equivalence proofs, and the delivered copy passed sign-off's bench, coverage and mutant
-checks (run bench_writes). The delivered design's whole sign-off on its new layout (run whole_writes,
-`--record`, on the working tree of commit f5b3b65) then passed with 30 checks in 55 minutes: setup +27.7 ps,
-hold +3.9 ps, 88.9 mW over the whole workload run, 0.51% IR drop, gate-level 24 of 24, 30 of 30 and 18 of 20
-mutants, 99.7% of lines and 99.4% of branches, and its figures replaced release 1.5's rows of runs/signoff.csv.
-The release run of the four configurations has not been made yet, so release 1.6 is not signed off, and the
-tables below are those of release 1.5 on its own layouts, apart from the rows named in the next table.
+The grade's layout of release 1.6 is made with a clock tree hook that builds the grade's trees again under the
+sign-off timer's timing of gate inputs, after the frozen clock tree stage has built them under the layout tool's
+default (tools/README.rst). Without it the grade's tree ran its trunk from the west pin to x = 167 um and back,
+and its latest register clock arrived 326.15 ps after the `clk` pin at SS, over the project's target of half the
+period (313.0 ps); with it the figure is 240.09 ps ([runs/loader_writes.rst](runs/loader_writes.rst), section 6).
+The target check no longer reads a list of misses of its own, and fails on the earlier layout.
+
+The new layouts passed sign-off's routing, slack, rebuilt and frozen checks (runs writes_hold, writes_lp and,
+for the grade's layout with the hook, grade_tree) and their equivalence proofs, and the delivered copy passed
+sign-off's bench, coverage and mutant checks (run bench_writes). Two whole sign-off runs with `--record` then
+passed and rewrote their configuration's rows of runs/signoff.csv: the delivered design's (run whole_writes, on
+the working tree of commit f5b3b65) with 30 checks in 55 minutes, setup +27.7 ps, hold +3.9 ps, 88.9 mW over the
+whole workload run and 0.51% IR drop, and the grade's (run whole_grade, on the working tree of commit c0f5ee3)
+with 30 checks in 65 minutes, setup +22.5 ps, hold +3.5 ps, 95.5 mW and 0.50% IR drop; both caught 30 of 30 and
+18 of 20 mutants and covered 99.7% of lines and 99.4% of branches. The release run of release 1.6 had not finished at this commit, so release 1.6 is not signed
+off, and the tables of the delivered and gated designs below are those of release 1.5 on its own layouts, apart
+from the rows named in the next table.
 
 | Figure | Release 1.5 layouts | Release 1.6 layouts | Source |
 |---|---|---|---|
 | Loader run, back-to-back part with 40 aimed kernel writes | fails, latency up to 54 cycles | passes, 313 updates at latency 14 | loader run, four-state simulator |
-| Setup slack at SS, dse_hold / dse_1597 / dse_lp | +22.1 / +11.3 / +22.1 ps | +27.7 / +16.0 / +27.7 ps | sign-off slack |
-| Hold slack at FF, dse_hold / dse_1597 / dse_lp | +3.9 / +3.5 / +3.2 ps | +3.9 / +4.0 / +2.6 ps | sign-off slack |
+| Setup slack at SS, dse_hold / dse_1597 / dse_lp | +22.1 / +11.3 / +22.1 ps | +27.7 / +22.5 / +27.7 ps | sign-off slack |
+| Hold slack at FF, dse_hold / dse_1597 / dse_lp | +3.9 / +3.5 / +3.2 ps | +3.9 / +3.5 / +2.6 ps | sign-off slack |
 | Delivered ECO: cells added, removed; scan flops stitched | 736, 395; 22 | 712, 395; 23 (placement repair included) | ECO logs |
-| Mutants caught, all / control (dse_hold) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
+| Mutants caught, all / control (dse_hold, dse_1597) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 | SRAM clock advance and input hold at FF, dse_lp | 5.0 and 6.3 ps | 6.0 and 6.0 ps | lp-sram-timing |
-| Grade's clock skew / insertion at SS (limit 30 ps / 313.0 ps) | 18.3 / 232.4 ps | 19.2 / 240.1 ps, with the grade's clock tree hook | grade-check-targets |
+| Grade's clock skew / insertion at SS (limit 30 ps / 313.0 ps) | 18.3 / 232.4 ps | 19.2 / 240.1 ps | grade-check-targets |
+| Grade's routed wire length | 540,940 um | 558,067 um | sign-off routing |
 
 Release 1.5 mends the loader of the delivered design: an update stays in progress until its `kern_last` is
 transferred, as the Interface Specification, sections 5.3 and 5.4, gives.** The loader of releases 1.0 to 1.4
@@ -171,24 +181,25 @@ model, so they are estimates.
 
 The second table gives the targets of the 1597.44 MHz grade (dse_1597), whose limits are the standard grade's
 with `clk` at 626.001 ps and the SRAM power at full rate scaled by 52/48. Figures marked S come from the whole
-sign-off run of its layout with the loader mend (run whole_1597_mend, `--record`, on the working tree of commit
-e724a44, routed DEF with SHA-256 beginning 60de3b2f), and those marked C from the grade's own checks and proofs
-in CI of commit 88dc385 on the same layout.
+sign-off run of its layout of release 1.6, made with the grade's clock tree hook (run whole_grade, `--record`, on
+the working tree of commit c0f5ee3, routed DEF with SHA-256 beginning 5bc5896f), and those marked C from the
+grade's own checks and proofs on the same layout (`make grade-check-scan grade-check-targets grade-equiv`, on the
+working tree of commit c0f5ee3).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +11.3 ps | S, slack |
-| Hold at SS / FF (func) | slack >= 0 | +16.5 / +3.5 ps | S, slack |
+| Core clock at SS, setup (func) | slack >= 0 at 626.001 ps | +22.5 ps | S, slack |
+| Hold at SS / FF (func) | slack >= 0 | +16.3 / +3.5 ps | S, slack |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
 | Full scan, 16 chains within 5% | 5% | 737 to 738 flops, all chains shift | C, grade-check-scan |
-| SLVT share of cells | at most 32% | 17.4% | C, grade-check-targets |
-| Clock skew / insertion | 30 ps / half the period | 18.3 ps / 232.4 ps | C, grade-check-targets |
+| SLVT share of cells | at most 32% | 17.6% | C, grade-check-targets |
+| Clock skew / insertion | 30 ps / half the period (313.0 ps) | 19.2 ps / 240.1 ps | C, grade-check-targets |
 | Equivalence, RTL to synthesis to the grade's routed netlist | proved | proved | C, grade-equiv |
 | Frozen against the delivered layout: ports, pins, pin order, outline | no change | 0 changes | S, frozen |
 | Hand-off views equal to a rebuild | equal | 5 of 5 | S, rebuilt |
-| Static IR drop per rail | at most 3% | 0.50% (3.48 mV), an estimate | S, ir |
-| Power over the whole workload run | | 95.3 mW, an estimate | S, power |
-| Port register skew | within 30 ps | 5.5 ps | S, clocks |
+| Static IR drop per rail | at most 3% | 0.50% (3.51 mV), an estimate | S, ir |
+| Power over the whole workload run | | 95.5 mW, an estimate | S, power |
+| Port register skew | within 30 ps | 7.0 ps | S, clocks |
 | Testbench runs on RTL and both netlists at its period | all pass | 12 of 12, gate-level 24 of 24 | S, bench and gatesim |
 | Mutants caught, all / control; RTL coverage, lines / branches | 85% / 70%; 90% / 90% | 30 of 30, 18 of 20; 99.7% / 99.4% | S, mutants and coverage |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | S |
@@ -333,9 +344,10 @@ listed for the record.
   as the Interface Specification, section 6.5, now allows. The loader run aims its writes by the crossing's own
   timing, which a probe of the RTL confirmed while the run was written; the run itself cannot see where a write
   reached the loader.
-- Release 1.6 has no release run yet. runs/signoff.csv holds the figures of the delivered design's whole run
-  whole_writes and, for the grade and the gated design, of release 1.5's whole runs, against which that
-  run's record checks will measure the new layouts.
+- Release 1.6's release run had not finished at this commit. runs/signoff.csv holds the figures of the delivered
+  design's whole run whole_writes and the grade's whole_grade, and for the gated design those of release 1.5's
+  whole run, against which the release run's record check measures its new layout; no whole run of the gated
+  design's layout of release 1.6 was made.
 - In the four-state simulator the bench's test-mode run stops on an unknown `est_data`, with and without the
   mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
 - The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression

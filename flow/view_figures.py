@@ -356,6 +356,12 @@ def input_checks(model):
     return figures
 
 
+def widen(figures, key, values):
+    """Widens the range of figures[key] to take in every value."""
+    low, high = figures.get(key, (min(values), max(values)))
+    figures[key] = (min(low, *values), max(high, *values))
+
+
 def output_delays(model):
     """Earliest and latest clock-to-output of each output group, by clock."""
     figures = {}
@@ -368,10 +374,7 @@ def output_delays(model):
                 clock = timing.attributes.get("related_pin")
                 if clock is None:
                     sys.exit(f"{model.path}: clock-to-output arc of {pin} has no related_pin")
-                values = model.lookups(timing, ("cell_rise", "cell_fall"), pin)
-                key = (name, clock)
-                low, high = figures.get(key, (min(values), max(values)))
-                figures[key] = (min(low, *values), max(high, *values))
+                widen(figures, (name, clock), model.lookups(timing, ("cell_rise", "cell_fall"), pin))
     return figures
 
 
@@ -385,9 +388,7 @@ def combinational_delays(model):
             source = timing.attributes.get("related_pin")
             if source is None:
                 sys.exit(f"{model.path}: combinational arc of {pin} has no related_pin")
-            values = model.lookups(timing, ("cell_rise", "cell_fall"), f"{source} to {pin}")
-            low, high = figures.get((source, pin), (min(values), max(values)))
-            figures[(source, pin)] = (min(low, *values), max(high, *values))
+            widen(figures, (source, pin), model.lookups(timing, ("cell_rise", "cell_fall"), f"{source} to {pin}"))
     for arc in REQUIRED_COMBINATIONAL:
         if arc not in figures:
             sys.exit(f"{model.path}: no combinational arc from {arc[0]} to {arc[1]}")

@@ -31,10 +31,8 @@ $(GRADE_DESCRIPTION): flow/grade/description.py $(ECO_DESCRIPTION) $(GRADE_LIMIT
 # The frozen stage scripts run unchanged on the delivered design's netlist,
 # with the grade's functional constraints. Their placement and detailed
 # routing hooks time gate inputs as sign-off does. The clock tree hook does so
-# too, and builds the trees again under that timing: the stage's first trees,
-# built before the hook, gave the grade a trunk of single-fanout buffers from
-# the west pin to x = 167 um and back, and clock arrivals over half the
-# period.
+# too, and builds the trees again under that timing, which keeps the grade's
+# clock insertion delay within half the period.
 GRADE_LAYOUT_DIR   := $(GRADE_BUILD)/layout
 GRADE_LAYOUT_MAKE   = $(MAKE) --no-print-directory -o $(ECO_NETLIST) FLOW_DIR=$(GRADE_LAYOUT_DIR) \
                       NETLIST=$(ECO_NETLIST) SDC_FUNC=$(GRADE_SDC) PNR_HOOK_PLACE=$(PNR_HOOK_TIMING) \

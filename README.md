@@ -30,10 +30,8 @@ and carried by `dse_hold`, `dse_1597` and `dse_lp`, whose three layouts were mad
 
 The grade's layout of release 1.6 is made with a clock tree hook that builds the grade's trees again under the
 sign-off timer's timing of gate inputs, after the frozen clock tree stage has built them under the layout tool's
-default (tools/README.rst). Without it the grade's tree ran its trunk from the west pin to x = 167 um and back,
-and its latest register clock arrived 326.15 ps after the `clk` pin at SS, over the project's target of half the
-period (313.0 ps); with it the figure is 240.09 ps ([runs/loader_writes.rst](runs/loader_writes.rst), section 6).
-The target check no longer reads a list of misses of its own, and fails on the earlier layout.
+default (tools/README.rst). Its latest register clock arrives 240.09 ps after the `clk` pin at SS, within the
+project's target of half the period (313.0 ps) ([runs/loader_writes.rst](runs/loader_writes.rst), section 6).
 
 The new layouts passed sign-off's routing, slack, rebuilt and frozen checks (runs writes_hold, writes_lp and,
 for the grade's layout with the hook, grade_tree) and their equivalence proofs, and the delivered copy passed

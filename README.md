@@ -139,39 +139,40 @@ answered and covered as the Design Review, sections 4 to 10, lists.
 ## Targets and results
 
 The table gives each target of the specification against the measured result for the delivered design, the
-ECO (dse_hold) with the loader mend. Figures marked S come from its whole sign-off run whole_hold (`--record`, on
-the working tree of commit 88dc385, routed DEF with SHA-256 beginning c26ac3c6), and those marked C from the
-project's own checks in CI of commit 88dc385 on a clean checkout, on the same layout, which layouts-check found equal. Timing figures are
+ECO (dse_hold) of release 1.6. Figures marked S come from its whole sign-off run whole_writes (`--record`, on
+the working tree of commit f5b3b65, routed DEF with SHA-256 beginning 81c9613b), and those marked C from the
+project's own checks on the same layout (`make hold-check-scan`, in CI of commit f47fec1 on a clean checkout,
+which layouts-check found equal, and `make hold-check-targets` on the working tree of commit ca4f564). Timing figures are
 sign-off's, with extracted parasitics and 5% OCV, and paths through the SRAMs rest on their typical-only timing
 model, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, setup (func) | slack >= 0 at 678.168 ps | +22.1 ps | S, slack |
+| Core clock at SS, 0.63 V, 100 C, setup (func) | slack >= 0 at 678.168 ps | +27.7 ps | S, slack |
 | Hold at FF (func) | slack >= 0 | +3.9 ps | S, slack |
 | Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | S, slack |
 | Ring clock | 100 MHz, asynchronous | timed, crossings bounded | S, crossings and constrained |
 | Port budgets (pilot 300, kernel 340, estimate 270 ps, ring 4 ns) | met | met (slack above) | S, slack |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | S, routing, drc, lvs |
-| Full scan, 16 chains within 5% | 5% | 736 to 748 flops (1.63%), all chains shift | C, check-scan |
+| Full scan, 16 chains within 5% | 5% | 736 to 747 flops (1.49%), all chains shift | C, check-scan |
 | Clock gating | throughout | 455 clock gates | final netlist of the frozen design (the ECO adds none and keeps every one) |
 | Outline 2:1, long edge south, 60% starting utilization | 60% | 59.8%, 254.34 x 127.17 um core | floorplan report |
 | Pins: buses south, ring, clocks, resets and scan west | no pins north or east | held by check-floorplan | CI |
 | Signal routing M2 to M7, M8 and M9 for power | M7 top signal layer | M7 | S, routing |
-| SLVT share of cells | at most 32% | 8.9% | C, check-targets |
+| SLVT share of cells | at most 32% | 9.0% | C, check-targets |
 | Static IR drop per rail | at most 3% | 0.51% (3.55 mV), an estimate (SRAM power from the specification) | S, ir |
 | Power over the whole workload run, which is mostly boot with the core disabled | | 88.9 mW, an estimate | S, power |
-| Port register skew | within 30 ps | 7.8 ps | S, clocks |
+| Port register skew | within 30 ps | 7.9 ps | S, clocks |
 | Update latency, last accumulation to first kernel beat | at most 26 cycles | 14 cycles | S, bench |
 | Lane-cycles per 1,024-pilot symbol | at most 12,400 | 2,458 x 5 = 12,290 | S, goals |
-| Placed instances | about 82,000 (corrected in the Design Plan, section 9.1) | 69,956 cells plus 4,820 taps | S, placement |
+| Placed instances | about 82,000 (corrected in the Design Plan, section 9.1) | 69,973 cells plus 4,820 taps | S, placement |
 | Testbench runs on RTL, synthesized and routed netlists | all pass | 12 of 12, gate-level 24 of 24 | S, bench and gatesim |
 | RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | S, coverage |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) in the release run of commit 1f73cbf and in CI of commit 8d575cc; the whole run, made before the loader run's boundary sweep, caught 17 of 20 | release run and C, mutants; S, mutants |
-| Equivalence, RTL to synthesis to routed netlist | proved | proved; 1,484 of 11,810 registers of the RTL compared on random cycles | S, equiv and rtl |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | S, mutants |
+| Equivalence, RTL to synthesis to routed netlist | proved | proved; 1,481 of 11,811 registers of the RTL compared on random cycles | S, equiv and rtl |
 | Hand-off views equal to a rebuild | equal | 5 of 5, and the frozen table | S, rebuilt |
-| Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 736 cells added, 395 removed, 0 resized, 0 moved, 1,781 nets rerouted | S, frozen |
-| ECO's own targets: cells moved, resized, added, nets rerouted | 0, 0, at most 1,472, at most 3,562 | 0, 0, 736, 1,781 | S, goals |
+| Frozen against the frozen design: ports, pins, pin order, outline, placement | no change but the removed cells | 0 changes; 753 cells added, 395 removed, 0 resized, 0 moved, 1,808 nets rerouted | S, frozen |
+| ECO's own targets: cells moved, resized, added, nets rerouted | 0, 0, at most 1,472, at most 3,562 | 0, 0, 753, 1,808 | S, goals |
 | Selection hold | as the Interface Specification, section 4.5 | hold run passes on RTL and both netlists, fails on the release 1.0 RTL | S, bench and gatesim |
 | Frozen design (dse), release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 29 passed in the release run, every recorded figure equal to release 1.0's | S, dse |
 | ECO with hold clear against the frozen RTL with the loader mend | equal at every port | lockstep run passes (91,420 cycles); simulation, not a proof | C, lockstep |

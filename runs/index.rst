@@ -168,4 +168,6 @@ loader_writes.rst       release 1.6: kernel writes wait for the pending     eco_
                                                                             writes_hold, writes_grade,
                                                                             writes_lp, whole_writes,
                                                                             grade_tree, whole_grade
+release_1_6.rst         release 1.6: release run of the four                release_1_6
+                        configurations
 ======================  ==================================================  ============================

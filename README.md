@@ -40,9 +40,11 @@ passed and rewrote their configuration's rows of runs/signoff.csv: the delivered
 the working tree of commit f5b3b65) with 30 checks in 55 minutes, setup +27.7 ps, hold +3.9 ps, 88.9 mW over the
 whole workload run and 0.51% IR drop, and the grade's (run whole_grade, on the working tree of commit c0f5ee3)
 with 30 checks in 65 minutes, setup +22.5 ps, hold +3.5 ps, 95.5 mW and 0.50% IR drop; both caught 30 of 30 and
-18 of 20 mutants and covered 99.7% of lines and 99.4% of branches. The release run of release 1.6 had not finished at this commit, so release 1.6 is not signed
-off, and the tables of the delivered and gated designs below are those of release 1.5 on its own layouts, apart
-from the rows named in the next table.
+18 of 20 mutants and covered 99.7% of lines and 99.4% of branches. The release run of release 1.6, on a clean clone of commit 49147f6, had given SIGNOFF PASS
+for dse (29 passed), dse_hold (31 passed) and dse_1597 (31 passed) with the release bars at this commit, and the
+gated design's run and the scan and target checks were still running ([runs/release_1_6.rst](runs/release_1_6.rst)),
+so release 1.6 is not signed off yet. The table of the gated design below is release 1.5's, apart from the rows
+named in the next table.
 
 | Figure | Release 1.5 layouts | Release 1.6 layouts | Source |
 |---|---|---|---|

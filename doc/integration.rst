@@ -333,7 +333,7 @@ has 113 ps of slack at SS in the same probe, but the periods rest on the SRAMs' 
 estimates.
 
 Hold inside the block does not show in the models. Its worst slack is small (+3.9 ps at FF by sign-off's
-slack check of the ECO layout, run whole_writes), so a flat timing run of the chip should judge these paths
+slack check of the ECO layout in the release run of release 1.6), so a flat timing run of the chip should judge these paths
 with the block's netlist and parasitics and keep the hold uncertainty of 8 ps.
 
 9. Update bound

@@ -128,6 +128,8 @@ writes_grade     grade_writes  routing, slack, rebuilt, frozen       all pass, +
 writes_lp        lp_writes     routing, slack, rebuilt, frozen       all pass, +27.7 ps                  20 min
 grade_tree       grade_tree    routing, slack, rebuilt, frozen       all pass, +22.5 ps                  19 min
 whole_grade      grade_tree    every check of dse_1597, --record     SIGNOFF PASS, 30 pass               65 min
+release_1_6      49147f6       every check of dse, dse_hold,         SIGNOFF PASS, 29/31/31/31 pass      267 min
+                               dse_1597, dse_lp, --release
 whole_writes     eco_writes    every check of dse_hold, --record     SIGNOFF PASS, 30 pass               55 min
 ===============  ============  ====================================  ==================================  ==========
 

@@ -215,5 +215,6 @@ release run.
 7. Not Done
 ===========
 
-No whole run of the gated design on its layout of release 1.6 was made before the release run, so its rows of
-runs/signoff.csv are still release 1.5's, against which the release run's record check measures it.
+No whole run of the gated design on its layout of release 1.6 was made with ``--record``, so its rows of
+runs/signoff.csv are still release 1.5's, against which the release run's record check measured it. The release
+run of commit 49147f6 (Release Run of dse 1.6) then gave SIGNOFF PASS for the four configurations.

@@ -23,16 +23,17 @@ release`` by mistake, which ran the sign-off lines of the recipe but would only 
 checks, and its output went to a pipe that would have closed early. The run below started afresh in the same
 clone.
 
-When this record was first written, 203 minutes after the start of ``make release``, the whole sign-off of
-``dse``, ``dse_hold`` and ``dse_1597`` had ended with the release bars, under which no item may be open, and that of
-``dse_lp`` was running; the project's scan and target checks on the four layouts follow it. No row stood in a
-pending list, so the grade and the gated design run with the bars. Up to then at most 22.9 GB of the 48 GB were in
-use (sampled every 5 s). Release 1.6 is signed off only when the gated design's run and the checks after it pass.
+The run took 267 minutes from the start of ``make release`` to the last target check, and make ended with
+``done 0``. It ran the whole sign-off of ``dse``, ``dse_hold``, ``dse_1597`` and ``dse_lp`` with the release bars,
+under which no item may be open, and then the project's scan and target checks on the four layouts. No row stood
+in a pending list, so the grade and the gated design ran with the bars. At most 22.9 GB of the 48 GB were in
+use (sampled every 5 s).
 
 2. Verdicts
 ===========
 
-The lines that concern the release read as follows, each configuration's lines above its verdict.
+The lines that concern the release read as follows, each configuration's lines above its verdict, and then the
+scan and target checks in the order frozen design, delivered design, grade, gated design.
 
 .. code-block:: text
 
@@ -58,6 +59,46 @@ The lines that concern the release read as follows, each configuration's lines a
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS dse_1597: 31 passed; not applicable: antenna, levels, faults
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 623 s
+   PASS  slack        42 of 42 items passed, 1393 s
+   PASS  gatesim      24 of 24 items passed, 3497 s
+   PASS  mutants      2 of 2 items passed, 3632 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dse_lp: 31 passed; not applicable: antenna, levels, faults
+   clock gates: 455, 455 held open by scan_en, 0 of 0 SRAM gates tied low
+   SCAN PASS: 16 chains
+   pass  slvt_share_pct                 8.53      32.00
+   pass  clk_skew_ps                   22.21      30.00
+   pass  clk_insertion_ps             298.90     339.08
+   pass  ring_clk_skew_ps               6.27      30.00
+   pass  ring_clk_insertion_ps        278.63    5000.00
+   targets: all pass
+   clock gates: 455, 455 held open by scan_en, 0 of 0 SRAM gates tied low
+   SCAN PASS: 16 chains
+   pass  slvt_share_pct                 8.99      32.00
+   pass  clk_skew_ps                   21.65      30.00
+   pass  clk_insertion_ps             298.90     339.08
+   pass  ring_clk_skew_ps               6.85      30.00
+   pass  ring_clk_insertion_ps        279.21    5000.00
+   targets: all pass
+   clock gates: 454, 454 held open by scan_en, 0 of 0 SRAM gates tied low
+   SCAN PASS: 16 chains
+   pass  slvt_share_pct                17.58      32.00
+   pass  clk_skew_ps                   19.16      30.00
+   pass  clk_insertion_ps             240.09     313.00
+   pass  ring_clk_skew_ps               9.16      30.00
+   pass  ring_clk_insertion_ps        221.97    5000.00
+   targets: all pass
+   clock gates: 466, 455 held open by scan_en, 11 of 11 SRAM gates tied low
+   SCAN PASS: 16 chains
+   pass  slvt_share_pct                 8.98      32.00
+   pass  clk_skew_ps                   21.66      30.00
+   pass  clk_insertion_ps             298.91     339.08
+   pass  ring_clk_skew_ps               6.85      30.00
+   pass  ring_clk_insertion_ps        279.21    5000.00
+   targets: all pass
 
 3. Figures
 ==========
@@ -65,8 +106,7 @@ The lines that concern the release read as follows, each configuration's lines a
 Each record check compared the run's main figures with runs/signoff.csv: the rows of ``dse``, those of
 ``dse_hold`` written by run whole_writes and those of ``dse_1597`` written by run whole_grade, all on the same
 layouts, and for ``dse_lp`` the rows of release 1.5's run whole_lp_mend, made on the gated layout of release 1.5.
-Each record check of the three ended runs passed (19 of 19 figures). The gated design's row follows when its run
-ends.
+Every record check passed (19 of 19 figures each).
 
 =============  ======================  =======  ==========  ========  ================  ===================
 Design         Setup at SS / hold, ps  Power    IR drop     Synth.    Mutants, all /    Coverage, lines /
@@ -75,6 +115,7 @@ Design         Setup at SS / hold, ps  Power    IR drop     Synth.    Mutants, a
 dse            +27.6 / +3.9            88.8 mW  0.51%       62,885    100%, 90%         99.3% / 99.0%
 dse_hold       +27.7 / +3.9            88.9 mW  0.51%       63,594    100%, 90%         99.7% / 99.4%
 dse_1597       +22.5 / +3.5            95.5 mW  0.50%       63,594    100%, 90%         99.7% / 99.4%
+dse_lp         +27.7 / +2.6            45.9 mW  0.33%       63,067    100%, 90%         99.7% / 99.4%
 =============  ======================  =======  ==========  ========  ================  ===================
 
 4. What Was Not Judged

@@ -40,11 +40,12 @@ passed and rewrote their configuration's rows of runs/signoff.csv: the delivered
 the working tree of commit f5b3b65) with 30 checks in 55 minutes, setup +27.7 ps, hold +3.9 ps, 88.9 mW over the
 whole workload run and 0.51% IR drop, and the grade's (run whole_grade, on the working tree of commit c0f5ee3)
 with 30 checks in 65 minutes, setup +22.5 ps, hold +3.5 ps, 95.5 mW and 0.50% IR drop; both caught 30 of 30 and
-18 of 20 mutants and covered 99.7% of lines and 99.4% of branches. The release run of release 1.6, on a clean clone of commit 49147f6, had given SIGNOFF PASS
-for dse (29 passed), dse_hold (31 passed) and dse_1597 (31 passed) with the release bars at this commit, and the
-gated design's run and the scan and target checks were still running ([runs/release_1_6.rst](runs/release_1_6.rst)),
-so release 1.6 is not signed off yet. The table of the gated design below is release 1.5's, apart from the rows
-named in the next table.
+18 of 20 mutants and covered 99.7% of lines and 99.4% of branches. **Release 1.6 is commit 49147f6**, signed off by its release run on a clean checkout (`make
+release`): SIGNOFF PASS for dse (29 passed), dse_hold (31 passed), dse_1597 (31 passed) and dse_lp (31
+passed), the goals, frozen and record checks included, and the scan and target checks passed on the four
+layouts, in 267 minutes ([runs/release_1_6.rst](runs/release_1_6.rst)). The commits after 49147f6 change
+documents, comments and the report of the views' figures. CI was not run on them; it last passed on commit
+f47fec1, before the grade's new layout.
 
 | Figure | Release 1.5 layouts | Release 1.6 layouts | Source |
 |---|---|---|---|
@@ -206,39 +207,35 @@ working tree of commit c0f5ee3).
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | S |
 
 The third table gives the targets of the gated design (dse_lp), whose limits are the standard grade's with the
-power goal added. Figures marked W come from its whole sign-off run on the mended layout (run whole_lp_mend,
-`--record`, routed DEF with SHA-256 beginning e575b5dd), those marked L from sign-off's bench, coverage, mutant
-and gate-level checks run again after it with the loader run in the gated copy's description (run
-lp_bench_mend), and those marked C from its own checks in CI of commit 8d575cc. The rows marked 1.4 were
+power goal added. Figures marked W come from its whole sign-off in the release run of release 1.6 (commit
+49147f6, routed DEF with SHA-256 beginning 9e02de50, [runs/release_1_6.rst](runs/release_1_6.rst)), and those
+marked C from its own checks on that layout in the same release run (scan) or in CI of commit f47fec1 (proofs,
+lockstep and gating runs), which layouts-check and the rebuild found equal. The rows marked 1.4 were
 measured on release 1.4's gated layout only.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Power over the whole workload run | at most 50 mW | 45.9 mW, an estimate (88.9 mW delivered) | W, power and goals |
 | Power over the traffic window, from the enabling CONTROL write | recorded | 67.8 mW (108.7 mW delivered) | 1.4, runs lp_window, hold_window |
-| Core clock at SS, setup (func) | slack >= 0 at 678.168 ps | +22.1 ps | W, slack |
-| Hold at SS / FF (func) | slack >= 0 | +16.7 / +3.2 ps | W, slack |
+| Core clock at SS, setup (func) | slack >= 0 at 678.168 ps | +27.7 ps | W, slack |
+| Hold at SS / FF (func) | slack >= 0 | +15.2 / +2.6 ps | W, slack |
 | Scan shift at 100 MHz, setup / hold | slack >= 0 | +1.75 ns / +3.9 ps | W, slack |
-| SRAM clock advance and input hold at FF | positive | at least 5.0 ps and 6.3 ps | lp-sram-timing on the mended layout (routed DEF e575b5dd), commit 1f73cbf |
-| Clock slew at the clock pins, typical | at most 60 ps | 27.5 ps | W, clocks |
+| SRAM clock advance and input hold at FF | positive | at least 6.0 ps and 6.0 ps | lp-sram-timing on the layout of release 1.6 (routed DEF 9e02de50), commit b888274 |
+| Clock slew at the clock pins, typical | at most 60 ps | 30.2 ps | W, clocks |
 | Router DRC violations, kit DRC, LVS | 0, clean | 0, pass | W, routing, drc, lvs |
 | Full scan, 16 chains; SRAM gates' test enables tied low | 5% | 736 to 745 flops, all chains shift; 11 of 11 tied low | 1.4, lp-check-scan |
 | Static IR drop per rail | at most 3% | 0.33% (2.34 mV), an estimate | W, ir |
-| Testbench on RTL and on both netlists | all pass | 12 of 12 (the loader run after the enable run), gate-level 24 of 24 | L, bench and gatesim |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% (30 of 30, 18 of 20) | L, mutants |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | L, coverage |
+| Testbench on RTL and on both netlists | all pass | 12 of 12 (the loader run after the enable run), gate-level 24 of 24 | W, bench and gatesim |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | W, mutants |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | W, coverage |
 | Equivalence, gated RTL to synthesis to routed netlist | proved | proved | W, equiv and rtl; C, lp-equiv |
 | Delivered RTL against gated RTL, hold clear and set | equal at every port | lockstep runs pass (91,420 and 102,004 cycles); simulation, not a proof | C, lp-lockstep |
 | Each macro clocked only with its chip enable | no pulse without chip enable | 15,744 pulses for 15,744 chip enables on the final netlist; fails with a gate held open | C, lp-gating-netlist, lp-gating-open |
-| Frozen against the delivered layout: ports, pins, pin order, outline, placement | no change but the replaced buffers | 0 changes; 22 cells added, 11 removed, 0 resized, 0 moved, 57 nets rerouted | W, frozen |
-| ECO's own targets: cells moved, resized, added, removed, nets rerouted | 0, 0, 44, 22, 114 | 0, 0, 22, 11, 57 | W, goals |
+| Frozen against the delivered layout: ports, pins, pin order, outline, placement | no change but the replaced buffers | 0 changes; 22 cells added, 11 removed, 0 resized, 0 moved, 58 nets rerouted | W, frozen |
+| ECO's own targets: cells moved, resized, added, removed, nets rerouted | 0, 0, 44, 22, 114 | 0, 0, 22, 11, 58 | W, goals |
 | Hand-off views equal to a rebuild | equal | 4 own views, and the abstract equal to the delivered design's | W, rebuilt |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | W |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed, release bars | W |
 
-In run whole_lp_mend the gated copy's design description in the working build was older than the bench patch,
-so its bench, coverage, mutant and gate-level checks ran the bench without the loader run (98.6% of lines, 29 of
-30 and 17 of 20 mutants). The run lp_bench_mend repeats those four checks with the description that
-`make lp-source` writes, which `make ci`, `make signoff` and `make release` always make first.
 
 ## Build and test
 
@@ -345,10 +342,12 @@ listed for the record.
   as the Interface Specification, section 6.5, now allows. The loader run aims its writes by the crossing's own
   timing, which a probe of the RTL confirmed while the run was written; the run itself cannot see where a write
   reached the loader.
-- Release 1.6's release run had not finished at this commit. runs/signoff.csv holds the figures of the delivered
-  design's whole run whole_writes and the grade's whole_grade, and for the gated design those of release 1.5's
-  whole run, against which the release run's record check measures its new layout; no whole run of the gated
-  design's layout of release 1.6 was made.
+- runs/signoff.csv holds the figures of the delivered design's whole run whole_writes and the grade's
+  whole_grade, and for the gated design those of release 1.5's whole run, against which the release run's record
+  check measured its layout of release 1.6 and found it within 2%; no whole run of the gated design with
+  `--record` was made on that layout.
+- CI was not run on release 1.6 as signed off, nor on the commits after it; the release run builds and checks
+  the same targets, and CI last passed on a clean checkout of commit f47fec1, which had the grade's first layout.
 - In the four-state simulator the bench's test-mode run stops on an unknown `est_data`, with and without the
   mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
 - The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression

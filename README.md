@@ -44,8 +44,8 @@ with 30 checks in 65 minutes, setup +22.5 ps, hold +3.5 ps, 95.5 mW and 0.50% IR
 release`): SIGNOFF PASS for dse (29 passed), dse_hold (31 passed), dse_1597 (31 passed) and dse_lp (31
 passed), the goals, frozen and record checks included, and the scan and target checks passed on the four
 layouts, in 267 minutes ([runs/release_1_6.rst](runs/release_1_6.rst)). The commits after 49147f6 change
-documents, comments and the report of the views' figures. CI was not run on them; it last passed on commit
-f47fec1, before the grade's new layout.
+documents, comments and the report of the views' figures, and CI passed alone on a clean checkout of commit
+077469b in 42 minutes.
 
 | Figure | Release 1.5 layouts | Release 1.6 layouts | Source |
 |---|---|---|---|
@@ -346,8 +346,8 @@ listed for the record.
   whole_grade, and for the gated design those of release 1.5's whole run, against which the release run's record
   check measured its layout of release 1.6 and found it within 2%; no whole run of the gated design with
   `--record` was made on that layout.
-- CI was not run on release 1.6 as signed off, nor on the commits after it; the release run builds and checks
-  the same targets, and CI last passed on a clean checkout of commit f47fec1, which had the grade's first layout.
+- CI was not run on commit 49147f6 itself; it passed alone on a clean checkout of commit 077469b, which adds
+  the release run's record and documents to it, in 42 minutes, over the aim of 30.
 - In the four-state simulator the bench's test-mode run stops on an unknown `est_data`, with and without the
   mend. Sign-off runs the bench in Verilator, where it passes, and the cause was not looked into.
 - The delivered ECO is now 736 cells added and 395 removed against the frozen layout, and its goals are regression
